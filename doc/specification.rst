@@ -1,0 +1,424 @@
+=============================================
+Affine motion compensation unit specification
+=============================================
+
+The unit ``affine_mc`` builds the inter prediction of affine and subblock coded units for one
+pipeline of an 8K H.266 decoder (Main 10, 4:2:0). It takes coded-unit commands from the
+motion-vector stage, derives a motion vector for each 4x4 luma subblock, fetches reference
+samples through a tile cache backed by AXI4 reads, interpolates, applies prediction refinement
+with optical flow (PROF), averages the two directions of bi-prediction and hands 4x4 blocks of
+samples to reconstruction. The decoder carries two of these units, one per pipeline.
+
+The unit is one flat level on ASAP7 at 1.0 GHz with nine ``fakeregfile_128x64`` macros. The
+ports and registers are specified in full in the interface document; this document explains
+how the unit works and gives every rule that its reference model and testbench need.
+
+Operation
+=========
+
+A command describes one coded unit (CU) of 8x8 to 128x128 luma samples: its position, size,
+prediction direction, reference picture slots, the control-point motion vectors (CPMVs) of
+each list, the bi-prediction weight index (BCW) and the PROF enable of each list. The unit
+splits the CU into 8x8 groups in raster order. Each group holds four 4x4 luma subblocks,
+visited in Z order (top-left, top-right, bottom-left, bottom-right), and one 4x4 block of each
+chroma component.
+
+For every group and direction the unit forms four luma descriptors and one chroma
+descriptor. With bi-prediction the two lists alternate per descriptor, so a group produces
+the sequence Y0 L0, Y0 L1, Y1 L0, Y1 L1, Y2 L0, Y2 L1, Y3 L0, Y3 L1, C L0, C L1. The output
+carries six beats per group in the order Y0, Y1, Y2, Y3, Cb, Cr, each beat one 4x4 block of
+final 10-bit samples in raster order. ``pred_last`` marks the Cr beat of the CU's last group.
+
+Prediction arithmetic
+=====================
+
+All arithmetic follows H.266 clauses 8.5.5 and 8.5.6 for 10-bit 4:2:0 video. Shifts of signed
+values are arithmetic. ``Round(v, s)`` is the rounding of motion vectors in H.266 clause
+8.5.2.14, ``(v + 2^(s-1) - (v >= 0)) >> s``, so ties go toward zero. ``Clip3(a, b, v)`` limits
+``v`` to ``[a, b]``.
+
+Subblock vectors
+----------------
+
+A CPMV is an 18-bit signed pair at 1/16 luma sample. In ``cmd_cpmv_lX`` control point ``k``
+(0 top-left, 1 top-right, 2 bottom-left) has its x component in bits ``36k+17 : 36k`` and its
+y component in bits ``36k+35 : 36k+18``. For each list in use, with ``W = 2^log2w`` and
+``H = 2^log2h``:
+
+.. code-block:: text
+
+   dHorX = (mv1x - mv0x) << (7 - log2w)      dHorY = (mv1y - mv0y) << (7 - log2w)
+   six-parameter:  dVerX = (mv2x - mv0x) << (7 - log2h)   dVerY = (mv2y - mv0y) << (7 - log2h)
+   four-parameter: dVerX = -dHorY                         dVerY = dHorX
+
+The vector of the subblock in column ``i`` and row ``j`` of the CU is taken at its centre
+``(4i + 2, 4j + 2)``:
+
+.. code-block:: text
+
+   mvx = Clip3(-2^17, 2^17 - 1, Round((mv0x << 7) + dHorX * (4i + 2) + dVerX * (4j + 2), 7))
+   mvy = Clip3(-2^17, 2^17 - 1, Round((mv0y << 7) + dHorY * (4i + 2) + dVerY * (4j + 2), 7))
+
+The intermediate sums need 33 bits. The chroma vector of the group in column ``g`` and row
+``h`` averages the clipped vectors of its top-left and bottom-right subblocks, and is in units
+of 1/32 chroma sample:
+
+.. code-block:: text
+
+   mvCx = Round(mvx(2g, 2h) + mvx(2g + 1, 2h + 1), 1)     (mvCy alike)
+
+PROF offsets
+------------
+
+When PROF is enabled for a list, the CU has 16 offset pairs for sample ``(x, y)`` of any of its
+subblocks, with ``x, y`` in 0 to 3:
+
+.. code-block:: text
+
+   dx = x * (dHorX << 2) + y * (dVerX << 2) - 6 * (dHorX + dVerX)
+   dy = x * (dHorY << 2) + y * (dVerY << 2) - 6 * (dHorY + dVerY)
+   offset_x(x, y) = Clip3(-31, 31, Round(dx, 8))
+   offset_y(x, y) = Clip3(-31, 31, Round(dy, 8))
+
+The bounds of plus and minus 31 are those of the H.266 reference decoders. Whether PROF is
+applied, and the fallback vector of an over-spread affine model, are decided upstream, so the
+unit takes ``cmd_prof_l0`` and ``cmd_prof_l1`` and the CPMVs as they come.
+
+Reference samples
+-----------------
+
+Reference picture ``s`` (a slot of the picture table) has a luma plane and an interleaved Cb/Cr
+plane, both of the picture's width ``PW`` and height ``PH`` in luma samples. A read outside the
+plane repeats the nearest edge sample:
+
+.. code-block:: text
+
+   R(x, y)     = luma[Clip3(0, PH - 1, y)][Clip3(0, PW - 1, x)]
+   RC(c, x, y) = chroma_c[Clip3(0, PH/2 - 1, y)][Clip3(0, PW/2 - 1, x)]
+
+Luma interpolation
+------------------
+
+A subblock at luma position ``(xs, ys)`` with vector ``(mvx, mvy)`` has
+``xInt = xs + (mvx >> 4)``, ``xFrac = mvx & 15`` and likewise for y. Its window is the 9x9
+block of samples from ``(xInt - 2, yInt - 2)``. The horizontal pass makes 36 values and the
+vertical pass 16, with the 6-tap filter ``fL`` of H.266 for affine subblocks:
+
+.. code-block:: text
+
+   h(r, c) = (sum k=0..5 of fL[xFrac][k] * R(xInt + c + k - 2, yInt + r)) >> 2    r = -2..6, c = 0..3
+   p(r, c) = (sum k=0..5 of fL[yFrac][k] * h(r + k - 2, c)) >> 6                  r, c = 0..3
+
+=======  ==============================  =======  ==============================
+xFrac    fL taps                         xFrac    fL taps
+=======  ==============================  =======  ==============================
+0        0, 0, 64, 0, 0, 0               8        3, -11, 40, 40, -11, 3
+1        1, -3, 63, 4, -2, 1             9        3, -10, 34, 45, -11, 3
+2        1, -5, 62, 8, -3, 1             10       3, -10, 31, 47, -9, 2
+3        2, -8, 60, 13, -4, 1            11       2, -8, 26, 52, -11, 3
+4        3, -10, 58, 17, -5, 1           12       1, -5, 17, 58, -10, 3
+5        3, -11, 52, 26, -8, 2           13       1, -4, 13, 60, -8, 2
+6        2, -9, 47, 31, -10, 3           14       1, -3, 8, 62, -5, 1
+7        3, -11, 45, 34, -10, 3          15       1, -2, 4, 63, -3, 1
+=======  ==============================  =======  ==============================
+
+Both passes always run. A zero fraction gives ``h = 16 R`` and ``p = h`` exactly, which is
+what H.266 computes for the one-pass and copy cases, so the hardware needs no bypass. The
+values ``h`` lie in ``[-5626, 21994]`` and ``p`` in ``[-15120, 31488]``, so 16 signed bits
+hold both.
+
+PROF
+----
+
+For a list with PROF enabled, the subblock is extended by one sample on each side. Inside,
+``e(x, y) = p(y, x)``. On the border ``e`` comes from integer positions rounded to the nearest
+sample, ``e(x, y) = R(xInt + (xFrac >> 3) + x, yInt + (yFrac >> 3) + y) << 4`` for ``x`` or ``y``
+equal to -1 or 4. The four corners are never used. These samples lie inside the 9x9 window.
+Then, for ``x, y`` in 0 to 3:
+
+.. code-block:: text
+
+   gH = (e(x + 1, y) >> 6) - (e(x - 1, y) >> 6)
+   gV = (e(x, y + 1) >> 6) - (e(x, y - 1) >> 6)
+   dI = Clip3(-8192, 8191, gH * offset_x(x, y) + gV * offset_y(x, y))
+   q(y, x) = p(y, x) + dI
+
+Without PROF, ``q = p``. ``q`` needs 17 signed bits.
+
+Chroma interpolation
+--------------------
+
+The chroma block of a group at luma position ``(xg, yg)`` sits at ``(xg/2, yg/2)``, has
+``xIntC = xg/2 + (mvCx >> 5)`` and ``xFracC = mvCx & 31``, and a 7x7 window from
+``(xIntC - 1, yIntC - 1)``. Each component is filtered alike with the 4-tap filter ``fC``:
+
+.. code-block:: text
+
+   hC(r, c) = (sum k=0..3 of fC[xFracC][k] * RC(comp, xIntC + c + k - 1, yIntC + r)) >> 2   r = -1..5
+   pC(r, c) = (sum k=0..3 of fC[yFracC][k] * hC(r + k - 1, c)) >> 6                       r, c = 0..3
+
+======  ================  ======  ================  ======  ================  ======  ================
+Frac    fC taps           Frac    fC taps           Frac    fC taps           Frac    fC taps
+======  ================  ======  ================  ======  ================  ======  ================
+0       0, 64, 0, 0       8       -4, 54, 16, -2    16      -4, 36, 36, -4    24      -2, 16, 54, -4
+1       -1, 63, 2, 0      9       -5, 53, 18, -2    17      -4, 33, 39, -4    25      -2, 15, 55, -4
+2       -2, 62, 4, 0      10      -6, 52, 20, -2    18      -4, 30, 42, -4    26      -2, 14, 56, -4
+3       -2, 60, 7, -1     11      -6, 49, 24, -3    19      -4, 29, 44, -5    27      -2, 12, 57, -3
+4       -2, 58, 10, -2    12      -6, 46, 28, -4    20      -4, 28, 46, -6    28      -2, 10, 58, -2
+5       -3, 57, 12, -2    13      -5, 44, 29, -4    21      -3, 24, 49, -6    29      -1, 7, 60, -2
+6       -4, 56, 14, -2    14      -4, 42, 30, -4    22      -2, 20, 52, -6    30      0, 4, 62, -2
+7       -4, 55, 15, -2    15      -4, 39, 33, -4    23      -2, 18, 53, -5    31      0, 2, 63, -1
+======  ================  ======  ================  ======  ================  ======  ================
+
+Chroma has no PROF, so ``qC = pC``.
+
+Weighting and output
+--------------------
+
+A uni-predicted block gives ``Clip3(0, 1023, (q + 8) >> 4)``. A bi-predicted one gives
+``Clip3(0, 1023, (w0 * q0 + w1 * q1 + 64) >> 7)`` with ``w1`` from the BCW index and
+``w0 = 8 - w1``. With equal weights this equals the H.266 default average
+``(q0 + q1 + 16) >> 5``.
+
+=========  ====  ===  ===  ===  ===  ======
+BCW index  0     1    2    3    4    5 to 7
+=========  ====  ===  ===  ===  ===  ======
+w1         4     5    3    10   -2   4
+=========  ====  ===  ===  ===  ===  ======
+
+Sample ``k`` of a beat, in raster order ``k = 4 * row + column``, is ``pred_data[10k+9 : 10k]``.
+``cmd_dir`` of 01 predicts from list 0, 10 from list 1 and 11 from both; 00 is taken as 01.
+The BCW index matters only for bi-prediction.
+
+Reference cache
+===============
+
+The cache holds 16 tiles. A tile is 18x16 luma samples and the 9x8 Cb/Cr pairs under them,
+so tile column ``tc`` and row ``tr`` cover luma ``x`` in ``18 tc`` to ``18 tc + 17`` and ``y`` in
+``16 tr`` to ``16 tr + 15``, and chroma ``x`` in ``9 tc`` to ``9 tc + 8`` and ``y`` in ``8 tr`` to
+``8 tr + 7``. A tag is ``{slot, tc, tr}`` (4, 9 and 9 bits) with a state of invalid, pending or
+valid. Tiles are keyed after clamping, so every key lies inside the picture.
+
+Lookup
+------
+
+Each descriptor's window is clamped to the picture and its corners give up to four keys
+(equal keys are merged). A chroma window's corners are taken in chroma coordinates, ``tc =
+x / 9`` and ``tr = y / 8``. All keys are compared against the 16 tags in one cycle. A key that
+matches a pending or valid tag is a hit. A key that matches nothing allocates a tile, one per
+cycle, so a descriptor with ``n`` missing tiles spends ``n + 1`` cycles in lookup.
+
+The victim is the oldest tile in allocation order that is not pending, is named by no
+descriptor in either queue or the read stages, and is not matched by the lookup in progress.
+If no tile qualifies, lookup stalls until one does. The tile takes the new key in the pending
+state and its fill is queued.
+
+After lookup a luma descriptor enters the luma queue (32 entries) and a chroma descriptor the
+chroma queue (8 entries), each with the mask of its slots. A descriptor leaves its queue in
+order, when all its tiles are valid, for its read stage. A luma read never waits for chroma,
+nor chroma for luma.
+
+Memories
+--------
+
+Luma words hold six samples in bits 59:0, sample ``n`` in bits ``10n+9 : 10n``. Chroma words
+hold three pairs, Cb of pair ``n`` in bits ``20n+9 : 20n`` and Cr in bits ``20n+19 : 20n+10``.
+Bits 63:60 are written as zero and never read.
+
+==========================  ======================================  ==========================
+Macro                       Contents                                Address of tile row ``r``
+==========================  ======================================  ==========================
+``u_luma_sram_p{P}_g{G}``   luma rows with ``r mod 2 = P``,         ``8 s + r / 2``
+                            word column ``G`` of the tile
+``u_chroma_sram_g{G}``      chroma row ``r``, pair word ``G``       ``8 s + r``
+==========================  ======================================  ==========================
+
+Word column ``G`` of a tile holds luma samples ``18 tc + 6 G`` to ``18 tc + 6 G + 5``, and
+picture word column ``w = x / 6`` lies in macro group ``w mod 3``. A 9-sample row segment
+spans at most three adjacent word columns, one in each group, so an even and an odd row
+segment are read from six different macros in one cycle. The window's nine rows take five
+read cycles, rows ``2k`` and ``2k + 1`` of the window in cycle ``k``. Where clamping maps both
+rows of a cycle to one picture row, that row is read once and used twice. A chroma window row
+of seven pairs spans at most three pair words, so one row is read per cycle from the three
+chroma macros, seven cycles per chroma block.
+
+Fills
+-----
+
+The frame buffer holds each sample in a 16-bit container, value in bits 9:0. Luma row ``y``
+of slot ``s`` starts at ``luma_base[s] + y * pitch``, chroma row ``y`` at ``chroma_base[s] + y *
+pitch``, with Cb and Cr alternating in 16-bit containers. Bases and pitch are 64-byte aligned.
+A tile row is 36 bytes from byte ``36 tc`` of its picture row, for luma and for chroma alike.
+
+A fill reads the tile's 16 luma rows and 8 chroma rows. Each row is one INCR burst of two
+32-byte beats (``arlen`` 1, ``arsize`` 5) from the 32-byte aligned address below its first
+byte. The unit clips reads to the picture: rows at or beyond the plane's height are not read,
+and a row whose valid bytes (``2 * min(18, PW - 18 tc)`` for luma, ``4 * min(9, PW/2 - 9 tc)``
+for chroma) lie in one beat is read as a single beat (``arlen`` 0). A two-beat burst that would
+cross a 4 KB boundary is issued as two single beats. Nothing outside the planes is ever
+addressed. At most 32 bursts are outstanding. Responses come back in order on one ID.
+
+A tile turns valid when all its beats have been written. A response with an error still fills
+the tile with the data received, and sets the sticky error bit and the failing burst's
+address in the status registers (the first error after the bit was cleared).
+
+Configuration changes
+---------------------
+
+A write to the picture size, the pitch or the picture table, and a flush, marks every tag
+invalid. It is carried out only while the unit is idle, and in that cycle ``cmd_ready`` is
+held low, so the change lies between two commands. Otherwise the write completes with SLVERR
+and changes nothing. Idle means that every accepted command has delivered its ``pred_last``
+beat and no read is outstanding.
+
+Protocol model
+--------------
+
+The allocation, pin and fill protocol is model-checked in Murphi (``make model``). What the
+models found and what had to be decided is recorded in the model section below once the
+models have run.
+
+Clocks, resets and modes
+========================
+
+``clk`` is the 1.0 GHz core clock. ``clk_csr_en`` is high in each ``clk`` cycle that ends on a
+rising edge of the 500 MHz AXI4-Lite clock. A ``clock_gate`` on ``clk`` enabled by it makes
+``clk_csr``, a generated clock dividing ``clk`` by two. Both come from one tree, so the two
+domains are timed together as synchronous paths of 1 ns and no crossing needs a synchronizer.
+
+``rst_n`` resets the core domain and ``rst_csr_n`` the AXI4-Lite domain. Each is asserted
+asynchronously and released by a two-flop ``reset_sync`` in its own domain, bypassed to the port
+in ``test_mode``. Every other register has a synchronous reset or none.
+
+A core reset alone flushes the pipeline, invalidates every tag, drops the read tracking,
+clears the configuration and the status, and holds ``cmd_ready``, ``mem_arvalid``,
+``mem_rready`` and ``pred_valid`` low. The fabric's port is reset with it. The AXI4-Lite front
+end accepts no transfer while the core domain is in reset, and completes a transfer caught
+by a core reset with SLVERR. An AXI4-Lite reset alone returns the front end to idle and drops
+its transfer in progress. A write that had already reached the register file completes there,
+and its response is lost. Prediction continues.
+
+Clock gates
+-----------
+
+Each unit has its own ``clock_gate`` on ``clk``, placed near the root. All unit gates close when
+the unit is idle and no command, register request or reset is pending. ``cmd_valid`` opens them
+in its own cycle, so the command register is clocked at the edge that accepts the command.
+The AXI4-Lite front end runs on ``clk_csr`` and the register file on ``clk`` behind its own gate,
+opened by a pending register request. Larger register groups inside a unit may have leaf
+gates. Every gate is the kit's ICG behind ``clock_gate``, with its test enable on ``test_mode``.
+
+Modes
+-----
+
+======  ===========  =========  ==========================================
+Mode    test_mode    scan_en    Clocks
+======  ===========  =========  ==========================================
+func    0            0          ``clk`` 1.0 GHz, ``clk_csr`` 500 MHz
+shift   1            1          ``clk`` 100 MHz, every gate forced open
+======  ===========  =========  ==========================================
+
+Pipeline
+========
+
+=================  =========================================================================
+Unit               Function
+=================  =========================================================================
+``cmd_if``         command register and two-entry skid buffer
+``affine_mv``      model parameters, subblock and chroma vectors, PROF offsets, descriptors
+``ref_fetch``      window and clamp, keys, tags, allocation, queues, read scheduling, AXI
+                   read master, fill packer
+``luma_align``     six macro words into two 9-sample rows, with edge replication
+``luma_interp``    horizontal lanes (``LUMA_H_LANES``), 9x4 buffer, four vertical lanes, PROF
+                   border
+``chroma_align``   three macro words into 7 Cb and 7 Cr samples
+``chroma_interp``  4-tap horizontal and vertical passes, both components
+``prof``           gradients, correction and clipping, four samples per cycle
+``bipred_avg``     list-0 store, BCW or uni rounding, clip, beat order, output buffer
+``csr``            AXI4-Lite front end on ``clk_csr``, register file on ``clk``
+=================  =========================================================================
+
+Unit interfaces
+---------------
+
+Every stream between units is valid/ready unless stated. The types are in ``affine_mc_pkg``.
+
+=============================  ======================  =========================================
+From, to                       Type                    Rule
+=============================  ======================  =========================================
+``cmd_if`` to ``affine_mv``    ``command_t``           valid/ready
+``affine_mv`` to ``ref_fetch`` ``descriptor_t``        valid/ready, group order as above
+``affine_mv`` to ``prof``      ``prof_offsets_t``      valid/ready, one per CU, before the CU's
+                                                       first descriptor
+``ref_fetch`` to ``luma_align``  ``luma_read_t``       valid only, aligned with the macros'
+                                                       read data
+``luma_align`` to              ``luma_rows_t``         valid only, one cycle after the read data
+``luma_interp``
+``luma_interp`` to             credit                  ``luma_credit`` high: ``ref_fetch`` may
+``ref_fetch``                                          issue a luma read cycle
+``luma_interp`` to ``prof``    ``luma_block_t``        valid/ready
+``prof`` to ``bipred_avg``     ``luma_quad_t``         valid/ready, rows 0 to 3 in order
+``ref_fetch`` to               ``chroma_read_t``       valid only, aligned with read data
+``chroma_align``
+``chroma_align`` to            ``chroma_row_t``        valid only
+``chroma_interp``
+``chroma_interp`` to           credit                  ``chroma_credit`` high: ``ref_fetch`` may
+``ref_fetch``                                          issue a chroma read cycle
+``chroma_interp`` to           ``chroma_quad_t``       valid/ready, Cb rows 0 to 3 then Cr
+``bipred_avg``
+``csr`` to units               ``picture_config_t``,   static between commands
+                               bases
+=============================  ======================  =========================================
+
+Read issue to the receiving unit's input buffer takes at most four cycles: the macro read, the
+capture register of the align unit, its alignment stage and the input register of the
+interpolator. The interpolators therefore hold their credit high only while their input
+buffer has room for five more read cycles, which keeps them from overflowing without a
+ready signal through the macros.
+
+A luma read cycle carries the window rows ``2k`` and ``2k + 1``. ``row_parity[n]`` names the
+bank (P) that row ``n`` of the cycle comes from, which is the same for both rows where
+clamping repeats a row. ``row_valid`` is 01 in the fifth cycle. The horizontal placement
+``select`` holds ``first_group``, the macro group of the first word column read (``w0 mod 3``,
+where ``w0`` is the word column of the window's first clamped sample), ``offset``, the window's
+first unclamped sample position less ``6 w0`` (saturated below at -9), and ``limit``, the last
+picture sample less ``6 w0`` (saturated above at 17). Window sample ``i`` is then at linear
+position ``Clip3(0, limit, offset + i)`` of the concatenated words, word ``position / 6`` in
+group ``(first_group + position / 6) mod 3``, sample ``position mod 6``. Chroma uses the same
+rule with pairs of three to a word. ``first`` and ``last`` mark the first and last read cycle
+of a descriptor.
+
+The descriptor's ``x_int`` and ``y_int`` are ``xInt`` and ``yInt`` (``xIntC`` and ``yIntC`` for
+chroma). ``cu_last`` marks the last luma descriptor and the last chroma descriptor of a CU.
+``prof`` takes the next ``prof_offsets_t`` entry with each CU's first luma block and releases
+it after the block marked ``cu_last``.
+
+Throughput and latency
+======================
+
+The horizontal lanes take the 36 outputs of each subblock as one stream across subblock and
+group boundaries, so one luma subblock per direction leaves every ``36 / LUMA_H_LANES`` cycles
+on hits, and five read cycles per subblock keep the lanes fed. Chroma takes seven read cycles
+per block and direction, within the group's budget.
+
+The hit latency is counted from the clock edge that accepts the command to the first edge at
+which ``pred_valid`` is high, for a uni-predicted CU with the unit idle and all its tiles
+valid. It is at most 28 cycles.
+
+========================================  ======
+Step                                      Cycles
+========================================  ======
+command register                          1
+parameters and first vector               3
+window, clamp and keys                    1
+tag lookup and hit decision               1
+queue and read issue                      1
+macro read                                1
+capture and alignment                     2
+horizontal pass of 9 rows                 6
+vertical pass, after the horizontal       3
+PROF                                      3
+weighting and rounding                    1
+output register                           1
+total                                     24
+========================================  ======
