@@ -131,7 +131,8 @@ Registers
 =========
 
 Offsets are byte addresses on the AXI4-Lite port. Reads of write-only bits return 0. An
-address not listed answers SLVERR with read data 0 and changes nothing. A core reset returns
+address not listed, or not a multiple of 4, answers SLVERR with read data 0 and changes
+nothing. A core reset returns
 every register to its reset value; an AXI4-Lite reset changes none.
 
 ==========  ==================  ======  =====  ===========================================
@@ -159,8 +160,9 @@ Offset      Register            Access  Reset  Fields
 
 A write to ``CONTROL``, ``PICTURE_SIZE``, ``PITCH`` or a picture slot is a configuration change.
 It is carried out only while the unit is idle, and then marks every tile invalid; otherwise it
-answers SLVERR and changes nothing. A write to a read-only register answers SLVERR. Writing 1
-to ``STATUS.READ_ERROR`` clears it at any time. ``READ_ERROR``, ``READ_RESP`` and the error
+answers SLVERR and changes nothing. A write to a read-only register answers SLVERR. A ``CONTROL``
+write with bit 0 clear changes nothing, and answers as a configuration change would. Writing
+1 to ``STATUS.READ_ERROR`` clears it, with ``READ_RESP`` and the error address, at any time. ``READ_ERROR``, ``READ_RESP`` and the error
 address hold the first error since the bit was last clear.
 
 Where requests meet
@@ -189,5 +191,6 @@ AXI4-Lite reset in mid-traffic           The front end returns to idle; a write 
                                          the register file takes effect; prediction goes on
 =======================================  ====================================================
 
-After the release of either reset the ports accept a transfer from the first cycle, as long
-as the other domain is out of reset.
+After the release of either reset, a transfer offered in the first cycle is taken, as long as
+the other domain is out of reset. Each reset must stay asserted for at least four ``clk``
+cycles, so that both domains see it.

@@ -274,9 +274,105 @@ beat and no read is outstanding.
 Protocol model
 --------------
 
-The allocation, pin and fill protocol is model-checked in Murphi (``make model``). What the
-models found and what had to be decided is recorded in the model section below once the
-models have run.
+The allocation, pin and fill protocol of the reference cache is checked with two Murphi models
+in ``model/``, which ``make model`` runs with rumur. Both are built at the smallest size at which
+requests collide: two tiles, three tile keys and at most three descriptors in flight, each
+descriptor naming one or two keys.
+
+The message model (``cache_messages.m``) treats the lookup, the tag array, the fill engine, the
+fabric, the read stage, the configuration port and the core reset as agents. They exchange
+lookup, allocate, evict, request, beat, fill done, release, flush and reset messages, delivered
+after any delay and in any order, except that lookups and bursts keep their order and the
+fabric returns beats in order. A message that its receiver does not expect in its present state
+is an error. One core reset may fall anywhere in a run.
+
+The pipeline model (``cache_pipeline.m``) advances one clock cycle per step. It holds the lookup
+register, a luma queue of two entries and a chroma queue of one, a read stage for each, the fill
+queue, up to two outstanding bursts and a copy of what each slot holds in the macros. In every
+cycle the descriptor offer, ``arready``, ``rvalid`` and both read credits are free inputs.
+
+Both models check the same four properties. Ownership: no tile is reallocated while it is
+pending or named by a descriptor, and no key has two tiles. Data: a read sees only valid tiles
+holding its own keys and complete data, and every beat lands in the slot that requested it.
+Order: each queue releases its descriptors in the order they entered. Progress: from every
+reachable state the work can drain (a liveness property), and no state stops all progress
+(rumur's deadlock check).
+
+Results
+~~~~~~~
+
+The figures come from ``make model`` with rumur 2025.02.02 on two threads.
+
+==================  ==========  ===========  ======  ========
+Model               States      Rules fired  Time    Result
+==================  ==========  ===========  ======  ========
+cache_messages      1,568,642   5,479,215    45 s    no error
+cache_pipeline      60,532      2,178,865    69 s    no error
+==================  ==========  ===========  ======  ========
+
+The same run builds nine variants, each with one rule broken by a one-line edit, and expects
+each to fail with its own message. This shows that every kind of check can fail.
+
+=========================  ===============================================  ==========================================
+Variant                    Rule broken                                      Failure reported
+=========================  ===============================================  ==========================================
+messages_pinned_victim     victim may be pinned                             evict of a tile named by a descriptor
+messages_early_block       block completes before its release is taken      flush of a pinned tile
+messages_fabric_kept       fabric not reset with the core                   beat with no fill outstanding
+pipeline_pinned_victim     victim may be pinned                             pinned tiles keep their key
+pipeline_read_unpinned     read stage does not pin                          pinned tiles keep their key
+pipeline_queue_overflow    full-queue stall off by one                      queues within their depth
+pipeline_invalid_victims   only invalid tiles may be victims                deadlock
+pipeline_out_of_order      queue releases its last entry                    descriptor leaves its queue out of order
+pipeline_endless_read      read stage never finishes                        liveness property "work drains" violated
+=========================  ===============================================  ==========================================
+
+Rules the models fixed
+~~~~~~~~~~~~~~~~~~~~~~
+
+The following rules were left open above and are part of the design.
+
+- Lookup also holds a descriptor while the queue it goes to is full. Without this stall the
+  pipeline model overflows the chroma queue in four cycles: a chroma descriptor allocates a tile
+  and enters the queue, and a second one on the same tile hits while the fill is outstanding.
+- Lookup compares every key of its descriptor against the tags in each cycle that it holds the
+  descriptor, and allocates one missing key per cycle. The slot mask is taken in the cycle in
+  which all keys hit. A tile allocated in one cycle is therefore a hit in the next, and a key
+  never gets two tiles.
+- A new descriptor enters lookup in the cycle in which the previous one leaves.
+- A descriptor in a read stage names its tiles until its last read cycle has been issued. They
+  can be victims from the following cycle on.
+- A queue head moves to its read stage when that stage was empty and all the head's tiles were
+  valid at the start of the cycle. A tile turns valid in the cycle after its last beat is
+  written. Neither the queue nor the read stage has a bypass.
+- Every allocation queues one fill, issued in allocation order. The fill queue therefore needs
+  one entry per tile slot and never stalls lookup.
+- A descriptor's tiles are released before its block can leave the unit, so an idle unit holds
+  no pin. The first message model let a block complete while its release was still on the way,
+  and a flush then found a pinned tile. In the design the release takes effect in the cycle
+  after the last read, long before the block reaches the output.
+- The fabric's read port is reset with the core. A beat of a burst issued before a core reset
+  otherwise reaches a fill engine that no longer expects it, or lands in a tile allocated
+  after the reset.
+- A descriptor names at most four tiles, fewer than the cache holds. Lookup can then always
+  finish once the queues drain, because no descriptor in a queue or read stage waits for
+  lookup.
+- After a core reset the allocation order is slot order. A flush leaves the order as it is.
+- ``HIT_COUNT`` counts a descriptor whose keys all hit at its first compare in lookup.
+
+The rule that the victim is not matched by the lookup in progress is not needed for
+correctness. With it removed both models still pass, but lookup can evict a tile that it has
+just filled for the same descriptor and fetch it again. We keep the rule to avoid that refetch.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Keys are chosen freely, so window clamping and key derivation are not modelled. A fill is one
+burst of two beats, where the design issues up to 24 bursts and 48 beats. Read stages take two
+cycles instead of five (luma) and seven (chroma), and the interpolators' buffers are replaced by
+free credit inputs. The message model has one queue and one read stage. The pipeline model has
+no reset and no flush, since a flush is accepted only while the unit is idle, which the message
+model covers. The register port's handshake and ``HIT_COUNT`` are not modelled.
 
 Clocks, resets and modes
 ========================

@@ -1,0 +1,94 @@
+# Build of affine_mc on ASAP7: synthesis to placement
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= build/flow
+THREADS := 6
+
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["$(1)"]))' 2>/dev/null)
+export DESIGN_TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["top"])')
+export RTL_FILES := $(call design_field,files)
+export PLATFORM_DIR FLOW_DIR THREADS
+export FLOW_SOURCE := flow
+export TMPDIR := /tmp
+
+OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+
+# A stage reruns when the content of its inputs changes; a touched file alone leaves it be.
+define content_stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A constraint that names nothing is an error, whatever the tool lets pass.
+define check_log
+	@if grep -E '\[WARNING STA-[0-9]+\].*(not found|no valid objects)' $(1); then \
+	  echo "error: a constraint in $(1) matches nothing"; exit 1; fi
+endef
+
+.PHONY: synth floorplan pdn global_place place ci-flow check-floorplan clean-flow FORCE
+
+synth: $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn: $(FLOW_DIR)/pdn.odb
+global_place: $(FLOW_DIR)/global_place.odb
+place: $(FLOW_DIR)/place.odb
+
+# run-time SRAM view
+SRAM_LIB := $(FLOW_DIR)/lib/fakeregfile_128x64.lib
+
+$(FLOW_DIR)/sram_lib.inputs: scripts/sram_liberty.tcl $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib FORCE
+	$(content_stamp)
+
+$(SRAM_LIB): $(FLOW_DIR)/sram_lib.inputs
+	tclsh scripts/sram_liberty.tcl $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
+
+# synthesis
+$(FLOW_DIR)/synth.inputs: $(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc.script $(SRAM_LIB) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.inputs
+	yosys -c flow/synth.tcl -l $(FLOW_DIR)/synth.log > /dev/null
+	@cat $(FLOW_DIR)/synth_cells.txt
+
+# floorplan, power grid and placement
+$(FLOW_DIR)/floorplan.inputs: $(FLOW_DIR)/synth.v flow/platform.tcl flow/floorplan.tcl constraints/func.sdc $(SRAM_LIB) FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
+	$(call check_log,$(FLOW_DIR)/floorplan.log)
+
+$(FLOW_DIR)/pdn.inputs: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.inputs
+	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn.log
+
+$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.inputs
+	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/global_place.log
+	$(call check_log,$(FLOW_DIR)/global_place.log)
+
+$(FLOW_DIR)/place.inputs: $(FLOW_DIR)/global_place.odb flow/place.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
+	$(call check_log,$(FLOW_DIR)/place.log)
+
+# checks
+check-floorplan: $(FLOW_DIR)/global_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
+
+ci-flow: check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW_DIR)

@@ -1,0 +1,68 @@
+=================
+Integration notes
+=================
+
+The decoder carries two ``affine_mc`` units, one per pipeline. Each is a hard block with its
+own AXI4 read master toward the frame-buffer fabric, its own AXI4-Lite slave for software and
+its own command and prediction links. This note lists what the surrounding design must provide.
+
+Clocks and resets
+=================
+
+``clk`` is the 1.0 GHz core clock. The AXI4-Lite master runs on the 500 MHz clock divided from
+the same source. The block does not receive that clock. It receives ``clk_csr_en`` from the clock
+controller, high in each ``clk`` cycle that ends on a rising edge of the 500 MHz clock, and
+makes its own ``clk_csr`` with a clock gate by the west pins. ``clk_csr_en`` is timed as a
+core-clock input with 350 ps of outside delay.
+
+``rst_n`` and ``rst_csr_n`` are asserted asynchronously and released inside the block through
+two-flop synchronizers. The fabric's read port must be reset together with ``rst_n``, because
+a core reset drops the block's read tracking. The AXI4-Lite master must be reset together with
+``rst_csr_n``.
+
+Fabric
+======
+
+The block issues reads of one or two 32-byte beats on a single ID and expects responses in
+order. To keep one subblock per direction within 8 cycles while streaming misses, the fabric
+must return the first beat of a read within 128 cycles of its address. Longer latency is
+correct but slower. The block never addresses a byte outside the configured planes.
+
+Software
+========
+
+Software writes the picture size, the pitch and the base addresses of the 16 picture slots
+while the unit is idle, for example between pictures. ``STATUS.IDLE`` shows the state. A
+configuration write while busy answers SLVERR and changes nothing, so software can retry it.
+Every configuration write invalidates the tile cache. A read error is reported in
+``STATUS.READ_ERROR`` with the failing address and does not stop prediction.
+
+Port budgets
+============
+
+Port delays count from the mean clock arrival at the block's registers.
+
+==============================  =========  ==========  ====================================
+Ports                           Input      Output      Neighbour
+==============================  =========  ==========  ====================================
+``cmd_*``                       350 ps     350 ps      motion-vector stage, west
+``clk_csr_en``                  350 ps                 clock controller, west
+``pred_*``                      400 ps     400 ps      reconstruction, east
+``mem_*``                       500 ps     550 ps      frame-buffer fabric, north
+``csr_*`` (on ``clk_csr``)      900 ps     900 ps      configuration bus, west
+resets, test                    500 ps     500 ps      west and south
+all ports in scan shift         2 ns       2 ns        tester, 100 MHz
+==============================  =========  ==========  ====================================
+
+Power
+=====
+
+The block's supplies enter on M9 pins of a mesh on M8 and M9. Its own static drop is held to
+2.5% of the supply per rail at the slow corner. The chip grid adds its own drop in series, so
+the chip's budget must leave 2.5% to the block. Each SRAM is taken at 3 mW at 1 GHz.
+
+Test
+====
+
+In ``test_mode`` every clock gate is open and both reset synchronizers pass their port through.
+Sixteen scan chains run from ``scan_in`` to ``scan_out`` at 100 MHz with ``scan_en`` high.

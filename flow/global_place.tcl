@@ -1,0 +1,26 @@
+# Global placement of affine_mc and scan stitching
+source $::env(FLOW_SOURCE)/platform.tcl
+open_stage $flow_dir/pdn.odb
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Synthesis buffered for a wireless netlist; the repair inside timing-driven placement redoes it
+# with real distances. Every switching port gets a buffer of its own. Test mode is held by case
+# analysis, which buffer_ports skips, so it is buffered by name.
+remove_buffers
+buffer_ports -inputs -outputs
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+global_placement -timing_driven -routability_driven -density 0.60
+
+source $::env(FLOW_SOURCE)/scan_stitch.tcl
+
+# Every endpoint must be timed, and each constraint must have matched something.
+estimate_parasitics -placement
+if {![check_setup -verbose]} {
+  error "global placement: the constraints leave paths untimed"
+}
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+write_db $flow_dir/global_place.odb

@@ -1,0 +1,37 @@
+# ASAP7 timing views for the OpenROAD stages, and how a stage opens its predecessor
+set platform $::env(PLATFORM_DIR)
+set flow_dir $::env(FLOW_DIR)
+set libs $platform/lib/NLDM
+
+# The kit's cells carry arcs from output pins, and its fast RVT logic lacks some arcs of the
+# slow view; both only warn.
+source $platform/liberty_suppressions.tcl
+suppress_message STA 1111
+suppress_message STA 1140
+
+# slow and fast corners
+define_corners slow fast
+foreach vt {LVT RVT SLVT} {
+  foreach {corner tag} {slow SS fast FF} {
+    read_liberty -corner $corner $libs/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $libs/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+}
+read_liberty -corner slow $flow_dir/lib/fakeregfile_128x64.lib
+read_liberty -corner fast $flow_dir/lib/fakeregfile_128x64.lib
+
+# Each stage after the floorplan opens the previous database the same way, in the functional
+# mode. The scan flops' SI checks have arcs without conditions, so the chains are timed for hold
+# there too, with scan enable held low.
+proc open_stage {database} {
+  global platform
+  read_db $database
+  source $platform/setRC.tcl
+  read_sdc constraints/func.sdc
+
+  # Fractional drives crowd the pin access, and clock gates stay as the RTL placed them.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+}

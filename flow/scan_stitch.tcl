@@ -1,0 +1,129 @@
+# Scan chains stitched by location
+# The scan flops are cut into sixteen vertical strips of equal count. Each chain climbs the west
+# half of its strip and comes down the east half, so that it starts and ends on the south edge
+# beside the scan pins. Chain n takes the n-th scan_in and scan_out pin from the west.
+set block [ord::get_db_block]
+set chain_count 16
+set core [$block getCoreArea]
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+# A buffer beside the pin, between a scan port and its net; the legalizer moves it into a row.
+proc buffer_port {bterm} {
+  global block core port_buffer
+  set name [string map {[ _ ] _} [$bterm getName]]_buffer
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set inner [odb::dbNet_create $block ${name}_net]
+  set outer [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $outer
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$outer getITerms] {
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  } else {
+    $bterm connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inner
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+if {$scan_enable eq "NULL"} {
+  set scan_enable [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_enable
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match *reset_sync* [$inst getName]]} {
+    error "scan: reset synchronizer flop [$inst getName] is a scan flop"
+  }
+  [$inst findITerm SE] connect $scan_enable
+  set box [$inst getBBox]
+  lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+}
+set flops [lsort -integer -index 0 $flops]
+set flop_count [llength $flops]
+
+# scan pins from west to east
+foreach port {scan_in scan_out} {
+  set pins {}
+  for {set n 0} {$n < $chain_count} {incr n} {
+    set bterm [$block findBTerm "$port\[$n\]"]
+    lappend pins [list [[$bterm getBBox] xMin] $bterm]
+  }
+  set ordered($port) {}
+  foreach entry [lsort -integer -index 0 $pins] {
+    lappend ordered($port) [lindex $entry 1]
+  }
+}
+
+set lengths {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  set strip [lrange $flops $first $last]
+  set half [expr {[llength $strip] / 2}]
+  set up [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
+  set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
+
+  # chain input
+  set scan_in [lindex $ordered(scan_in) $chain]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$scan_in getName]]
+    $scan_in connect $net
+  }
+
+  # flop to flop
+  foreach entry [concat $up $down] {
+    set inst [lindex $entry 2]
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [$inst getName]_scan]
+      $output connect $net
+    }
+  }
+
+  # chain output: the port leaves its tie and joins the last flop's output net
+  set scan_out [lindex $ordered(scan_out) $chain]
+  set old_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
+  }
+  lappend lengths [expr {$last - $first + 1}]
+}
+
+# port buffers
+buffer_port [$block findBTerm scan_en]
+for {set n 0} {$n < $chain_count} {incr n} {
+  buffer_port [$block findBTerm "scan_in\[$n\]"]
+  buffer_port [$block findBTerm "scan_out\[$n\]"]
+}
+
+puts "scan: $flop_count flops in $chain_count chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end]"

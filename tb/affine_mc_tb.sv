@@ -1,0 +1,1856 @@
+// Self-checking top-level testbench of affine_mc
+module affine_mc_tb;
+  import reference_model::*;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] CONTROL_ADDRESS = 12'h004;
+  localparam logic [11:0] STATUS_ADDRESS = 12'h008;
+  localparam logic [11:0] ERROR_LO_ADDRESS = 12'h00C;
+  localparam logic [11:0] ERROR_HI_ADDRESS = 12'h010;
+  localparam logic [11:0] SIZE_ADDRESS = 12'h014;
+  localparam logic [11:0] PITCH_ADDRESS = 12'h018;
+  localparam logic [11:0] HIT_ADDRESS = 12'h020;
+  localparam logic [11:0] MISS_ADDRESS = 12'h024;
+  localparam logic [31:0] ID_VALUE = 32'h534D_4301;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DROPPED = 2'b11;
+
+  // Clocks, resets and test pins
+  real    period_ns;
+  logic   clk;
+  logic   clk_csr_en;
+  logic   sample_tick;
+  logic   rst_n;
+  logic   rst_csr_n;
+  logic   test_mode;
+  logic   scan_en;
+  logic   [15:0] scan_in;
+  logic   [15:0] scan_out;
+  longint edge_count;
+  logic   judging;
+
+  // Commands
+  logic         cmd_valid;
+  logic         cmd_ready;
+  logic [12:0]  cmd_x;
+  logic [12:0]  cmd_y;
+  logic [2:0]   cmd_log2w;
+  logic [2:0]   cmd_log2h;
+  logic [1:0]   cmd_dir;
+  logic         cmd_six_param;
+  logic [3:0]   cmd_ref_l0;
+  logic [3:0]   cmd_ref_l1;
+  logic [107:0] cmd_cpmv_l0;
+  logic [107:0] cmd_cpmv_l1;
+  logic [2:0]   cmd_bcw_idx;
+  logic         cmd_prof_l0;
+  logic         cmd_prof_l1;
+
+  // Prediction
+  logic         pred_valid;
+  logic         pred_ready;
+  logic [159:0] pred_data;
+  logic [1:0]   pred_comp;
+  logic         pred_last;
+
+  // Reference reads
+  logic         mem_arvalid;
+  logic         mem_arready;
+  logic [39:0]  mem_araddr;
+  logic [7:0]   mem_arlen;
+  logic [2:0]   mem_arsize;
+  logic [1:0]   mem_arburst;
+  logic         mem_rvalid;
+  logic         mem_rready;
+  logic [255:0] mem_rdata;
+  logic [1:0]   mem_rresp;
+  logic         mem_rlast;
+
+  // Configuration
+  logic         csr_awvalid;
+  logic         csr_awready;
+  logic [11:0]  csr_awaddr;
+  logic         csr_wvalid;
+  logic         csr_wready;
+  logic [31:0]  csr_wdata;
+  logic [3:0]   csr_wstrb;
+  logic         csr_bvalid;
+  logic         csr_bready;
+  logic [1:0]   csr_bresp;
+  logic         csr_arvalid;
+  logic         csr_arready;
+  logic [11:0]  csr_araddr;
+  logic         csr_rvalid;
+  logic         csr_rready;
+  logic [31:0]  csr_rdata;
+  logic [1:0]   csr_rresp;
+
+  affine_mc dut (
+    .clk(clk),
+    .clk_csr_en(clk_csr_en),
+    .rst_n(rst_n),
+    .rst_csr_n(rst_csr_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_x(cmd_x),
+    .cmd_y(cmd_y),
+    .cmd_log2w(cmd_log2w),
+    .cmd_log2h(cmd_log2h),
+    .cmd_dir(cmd_dir),
+    .cmd_six_param(cmd_six_param),
+    .cmd_ref_l0(cmd_ref_l0),
+    .cmd_ref_l1(cmd_ref_l1),
+    .cmd_cpmv_l0(cmd_cpmv_l0),
+    .cmd_cpmv_l1(cmd_cpmv_l1),
+    .cmd_bcw_idx(cmd_bcw_idx),
+    .cmd_prof_l0(cmd_prof_l0),
+    .cmd_prof_l1(cmd_prof_l1),
+    .pred_valid(pred_valid),
+    .pred_ready(pred_ready),
+    .pred_data(pred_data),
+    .pred_comp(pred_comp),
+    .pred_last(pred_last),
+    .mem_arvalid(mem_arvalid),
+    .mem_arready(mem_arready),
+    .mem_araddr(mem_araddr),
+    .mem_arlen(mem_arlen),
+    .mem_arsize(mem_arsize),
+    .mem_arburst(mem_arburst),
+    .mem_rvalid(mem_rvalid),
+    .mem_rready(mem_rready),
+    .mem_rdata(mem_rdata),
+    .mem_rresp(mem_rresp),
+    .mem_rlast(mem_rlast),
+    .csr_awvalid(csr_awvalid),
+    .csr_awready(csr_awready),
+    .csr_awaddr(csr_awaddr),
+    .csr_wvalid(csr_wvalid),
+    .csr_wready(csr_wready),
+    .csr_wdata(csr_wdata),
+    .csr_wstrb(csr_wstrb),
+    .csr_bvalid(csr_bvalid),
+    .csr_bready(csr_bready),
+    .csr_bresp(csr_bresp),
+    .csr_arvalid(csr_arvalid),
+    .csr_arready(csr_arready),
+    .csr_araddr(csr_araddr),
+    .csr_rvalid(csr_rvalid),
+    .csr_rready(csr_rready),
+    .csr_rdata(csr_rdata),
+    .csr_rresp(csr_rresp)
+  );
+
+  frame_buffer fabric (
+    .clk(clk),
+    .sample_tick(sample_tick),
+    .rst_n(rst_n),
+    .judging(judging),
+    .mem_arvalid(mem_arvalid),
+    .mem_arready(mem_arready),
+    .mem_araddr(mem_araddr),
+    .mem_arlen(mem_arlen),
+    .mem_arsize(mem_arsize),
+    .mem_arburst(mem_arburst),
+    .mem_rvalid(mem_rvalid),
+    .mem_rready(mem_rready),
+    .mem_rdata(mem_rdata),
+    .mem_rresp(mem_rresp),
+    .mem_rlast(mem_rlast)
+  );
+
+  // Reporting
+  string test_name;
+  int    error_count;
+  int    mismatch_count;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 60) begin
+      $display("ERROR %0t ns: %s", $realtime / 1ns, message);
+    end
+  endfunction
+
+  function automatic bit percent(int p);
+    return $urandom_range(99) < p;
+  endfunction
+
+  function automatic int random_between(int low, int high);
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic string describe(command_t c);
+    return $sformatf("x %0d y %0d %0dx%0d dir %b six %0d ref %0d/%0d bcw %0d prof %0d/%0d cpmv_l0 %027h cpmv_l1 %027h",
+                     c.x, c.y, 1 << c.log2w, 1 << c.log2h, c.dir, c.six_param, c.ref_l0, c.ref_l1, c.bcw_idx,
+                     c.prof_l0, c.prof_l1, c.cpmv_l0, c.cpmv_l1);
+  endfunction
+
+  // Clock, AXI4-Lite phase and sample strobe
+  // Every input changes at the falling edge of clk and every output is sampled a quarter
+  // period later, so the bench never races the rising edge, in RTL or gate simulation.
+  initial begin
+    clk = 1'b0;
+    clk_csr_en = 1'b0;
+    sample_tick = 1'b0;
+    edge_count = 0;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns * 0.5ns);
+      clk = 1'b1;
+      edge_count = edge_count + 1;
+      sample_tick = 1'b0;
+      #(period_ns * 0.5ns);
+      clk = 1'b0;
+      clk_csr_en = ~clk_csr_en;
+      #(period_ns * 0.25ns);
+      sample_tick = 1'b1;
+    end
+  end
+
+  // Test actions happen an eighth of a period after the falling edge
+  task automatic step(int cycles = 1);
+    repeat (cycles) begin
+      @(negedge clk);
+      #(period_ns * 0.125ns);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Command driver
+  // ---------------------------------------------------------------------------------------
+
+  command_t command_queue [$];
+  command_t command_offered;
+  int       command_gap_percent;
+  bit       command_taken;
+  bit       command_hold;
+  bit       command_quiet;
+  longint   last_accept_edge;
+  int       accepted_count;
+
+  // Scoreboard
+  command_t    open_commands [$];
+  int          open_ids [$];
+  beat_queue_t expected;
+  bit          expected_ready;
+  int          beat_number;
+  int          finished_count;
+  int          beat_count;
+  longint      last_progress_edge;
+
+  function automatic command_t junk_command();
+    command_t c;
+    c.x = 13'($urandom);
+    c.y = 13'($urandom);
+    c.log2w = 3'($urandom);
+    c.log2h = 3'($urandom);
+    c.dir = 2'($urandom);
+    c.six_param = 1'($urandom);
+    c.ref_l0 = 4'($urandom);
+    c.ref_l1 = 4'($urandom);
+    c.cpmv_l0 = 108'({$urandom, $urandom, $urandom, $urandom});
+    c.cpmv_l1 = 108'({$urandom, $urandom, $urandom, $urandom});
+    c.bcw_idx = 3'($urandom);
+    c.prof_l0 = 1'($urandom);
+    c.prof_l1 = 1'($urandom);
+    return c;
+  endfunction
+
+  task automatic drive_command(command_t c);
+    cmd_x = c.x;
+    cmd_y = c.y;
+    cmd_log2w = c.log2w;
+    cmd_log2h = c.log2h;
+    cmd_dir = c.dir;
+    cmd_six_param = c.six_param;
+    cmd_ref_l0 = c.ref_l0;
+    cmd_ref_l1 = c.ref_l1;
+    cmd_cpmv_l0 = c.cpmv_l0;
+    cmd_cpmv_l1 = c.cpmv_l1;
+    cmd_bcw_idx = c.bcw_idx;
+    cmd_prof_l0 = c.prof_l0;
+    cmd_prof_l1 = c.prof_l1;
+  endtask
+
+  always begin
+    @(negedge clk);
+    if (!command_hold && (!cmd_valid || command_taken)) begin
+      if (command_queue.size() > 0 && !percent(command_gap_percent)) begin
+        command_offered = command_queue.pop_front();
+        drive_command(command_offered);
+        cmd_valid = 1'b1;
+      end else begin
+        cmd_valid = 1'b0;
+        if (!command_quiet) drive_command(junk_command());
+      end
+    end
+
+    @(posedge sample_tick);
+    command_taken = cmd_valid && cmd_ready;
+    if (command_taken && rst_n) begin
+      last_accept_edge = edge_count + 1;
+      open_commands.push_back(command_offered);
+      open_ids.push_back(accepted_count);
+      accepted_count++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Prediction monitor
+  // ---------------------------------------------------------------------------------------
+
+  int     pred_ready_percent;
+  bit     pred_waiting;
+  logic [162:0] pred_held;
+
+  // Throughput window
+  // A window runs from the edge that takes its first luma beat to the edge that takes its
+  // last luma beat. Its cycles are divided by the subblock-directions of the luma beats after
+  // the first (two for a bi-predicted beat, one for a uni-predicted one), which gives the
+  // steady spacing of subblock-directions without the pipeline's fill time.
+  bit     measuring;
+  bit     measure_started;
+  longint measure_first_edge;
+  longint measure_last_edge;
+  int     measure_units;
+  longint window_cycles;
+  longint window_units;
+
+  // Hit latency probe
+  bit     probe_armed;
+  longint probe_accept_edge;
+  longint probe_valid_edge;
+
+  task automatic start_window();
+    measure_started = 1'b0;
+    measure_units = 0;
+    measuring = 1'b1;
+  endtask
+
+  task automatic close_window();
+    measuring = 1'b0;
+    if (measure_started && measure_units > 0) begin
+      window_cycles += measure_last_edge - measure_first_edge;
+      window_units += measure_units;
+    end
+  endtask
+
+  function automatic void report_mismatch(beat_t want, beat_t got);
+    int shown;
+    string text;
+    mismatch_count++;
+    if (mismatch_count > 20) return;
+    text = $sformatf("MISMATCH cu %0d beat %0d (group %0d, %s): comp %0d/%0d last %0d/%0d (expected/got)",
+                     open_ids[0], beat_number, beat_number / 6,
+                     (beat_number % 6 < 4) ? $sformatf("Y%0d", beat_number % 6) : ((beat_number % 6 == 4) ? "Cb" : "Cr"),
+                     want.comp, got.comp, want.last, got.last);
+    shown = 0;
+    for (int n = 0; n < 16; n++) begin
+      if (want.data[10 * n +: 10] != got.data[10 * n +: 10] && shown < 6) begin
+        text = {text, $sformatf(" s%0d %0d/%0d", n, want.data[10 * n +: 10], got.data[10 * n +: 10])};
+        shown++;
+      end
+    end
+    fail(text);
+    if (beat_number == 0 || mismatch_count == 1) begin
+      $display("  cu %0d: %s", open_ids[0], describe(open_commands[0]));
+    end
+  endfunction
+
+  function automatic void take_beat();
+    beat_t got;
+    beat_t want;
+    got.data = pred_data;
+    got.comp = pred_comp;
+    got.last = pred_last;
+    beat_count++;
+    last_progress_edge = edge_count;
+    if (open_commands.size() == 0) begin
+      fail($sformatf("beat (comp %0d last %0d) with no coded unit open", got.comp, got.last));
+      return;
+    end
+    if (!expected_ready) begin
+      if (!fabric.configuration_settled) begin
+        fail($sformatf("first beat of cu %0d while a configuration write is unanswered", open_ids[0]));
+      end
+      expected = predict(open_commands[0]);
+      expected_ready = 1'b1;
+      beat_number = 0;
+    end
+    want = expected.pop_front();
+    if (want != got) begin
+      report_mismatch(want, got);
+    end
+    if (measuring && want.comp == 2'd0) begin
+      if (!measure_started) begin
+        measure_started = 1'b1;
+        measure_first_edge = edge_count + 1;
+      end else begin
+        measure_units += is_bi(open_commands[0]) ? 2 : 1;
+        measure_last_edge = edge_count + 1;
+      end
+    end
+    beat_number++;
+    if (expected.size() == 0) begin
+      void'(open_commands.pop_front());
+      void'(open_ids.pop_front());
+      expected_ready = 1'b0;
+      finished_count++;
+    end
+  endfunction
+
+  always begin
+    @(negedge clk);
+    pred_ready = percent(pred_ready_percent);
+
+    @(posedge sample_tick);
+    if (judging && rst_n) begin
+      if (pred_waiting && (!pred_valid || {pred_data, pred_comp, pred_last} != pred_held)) begin
+        fail("pred beat changed or withdrawn before pred_ready");
+      end
+      if (pred_valid && probe_armed) begin
+        probe_valid_edge = edge_count + 1;
+        probe_armed = 1'b0;
+      end
+      if (pred_valid && pred_ready) begin
+        take_beat();
+      end
+    end
+    pred_waiting = judging && rst_n && pred_valid && !pred_ready;
+    pred_held = {pred_data, pred_comp, pred_last};
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // Reset behaviour
+  // ---------------------------------------------------------------------------------------
+
+  int core_reset_edges;
+  int csr_reset_edges;
+  int core_reset_csr_edges;
+
+  always @(posedge clk) begin
+    core_reset_edges <= rst_n ? 0 : core_reset_edges + 1;
+    csr_reset_edges <= rst_csr_n ? 0 : csr_reset_edges + (clk_csr_en ? 1 : 0);
+    core_reset_csr_edges <= rst_n ? 0 : core_reset_csr_edges + (clk_csr_en ? 1 : 0);
+  end
+
+  // Ports behind a reset are quiet from the first edge after its assertion
+  always begin
+    @(posedge sample_tick);
+    if (judging && core_reset_edges >= 1) begin
+      if (cmd_ready || mem_arvalid || mem_rready || pred_valid) begin
+        fail($sformatf("core reset: cmd_ready %0d mem_arvalid %0d mem_rready %0d pred_valid %0d", cmd_ready,
+                       mem_arvalid, mem_rready, pred_valid));
+      end
+    end
+    if (judging && clk_csr_en && csr_reset_edges >= 1) begin
+      if (csr_awready || csr_wready || csr_arready || csr_bvalid || csr_rvalid) begin
+        fail($sformatf("AXI4-Lite reset: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d", csr_awready,
+                       csr_wready, csr_arready, csr_bvalid, csr_rvalid));
+      end
+    end
+    if (judging && clk_csr_en && core_reset_csr_edges >= 2) begin
+      if ((csr_awvalid && csr_awready) || (csr_wvalid && csr_wready) || (csr_arvalid && csr_arready)) begin
+        fail("AXI4-Lite transfer accepted while the core is in reset");
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------
+  // AXI4-Lite master, on the edges of clk that end a cycle with clk_csr_en high
+  // ---------------------------------------------------------------------------------------
+
+  int  bready_percent;
+  bit  write_active;
+  bit  read_active;
+  longint csr_address_edge;
+  logic [31:0] shadow [logic [11:0]];
+
+  task automatic csr_to_drive();
+    do begin
+      @(negedge clk);
+    end while (clk_csr_en);
+  endtask
+
+  task automatic csr_to_sample();
+    do begin
+      @(negedge clk);
+    end while (!clk_csr_en);
+    @(posedge sample_tick);
+  endtask
+
+  function automatic bit is_configuration(logic [11:0] address);
+    return address == CONTROL_ADDRESS || address == SIZE_ADDRESS || address == PITCH_ADDRESS ||
+           (address >= 12'h100 && address[1:0] == 2'b00);
+  endfunction
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, input int aw_delay = 0, input int w_delay = 0);
+    bit aw_done;
+    bit w_done;
+    bit b_done;
+    int cycles;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_done = 1'b0;
+    cycles = 0;
+    response = DROPPED;
+    write_active = 1'b1;
+    csr_to_drive();
+    while (!b_done) begin
+      csr_awvalid = !aw_done && cycles >= aw_delay;
+      csr_awaddr = csr_awvalid ? address : 12'($urandom);
+      csr_wvalid = !w_done && cycles >= w_delay;
+      csr_wdata = csr_wvalid ? data : $urandom;
+      csr_wstrb = csr_wvalid ? strobe : 4'($urandom);
+      csr_bready = percent(bready_percent);
+      csr_to_sample();
+      if (!rst_csr_n) begin
+        break;
+      end
+      if (csr_bvalid && csr_bready) begin
+        if (!(aw_done && w_done)) begin
+          fail($sformatf("write response to 0x%03h before its address and data were taken", address));
+        end
+        response = csr_bresp;
+        b_done = 1'b1;
+      end
+      if (csr_awvalid && csr_awready) begin
+        aw_done = 1'b1;
+        csr_address_edge = edge_count + 1;
+      end
+      if (csr_wvalid && csr_wready) begin
+        w_done = 1'b1;
+      end
+      cycles++;
+      if (cycles > 2000) begin
+        fail($sformatf("write to 0x%03h not answered", address));
+        break;
+      end
+      csr_to_drive();
+    end
+    csr_awvalid = 1'b0;
+    csr_wvalid = 1'b0;
+    csr_bready = 1'b0;
+    write_active = 1'b0;
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit ar_done;
+    bit r_done;
+    int cycles;
+    ar_done = 1'b0;
+    r_done = 1'b0;
+    cycles = 0;
+    response = DROPPED;
+    data = '0;
+    read_active = 1'b1;
+    csr_to_drive();
+    while (!r_done) begin
+      csr_arvalid = !ar_done;
+      csr_araddr = csr_arvalid ? address : 12'($urandom);
+      csr_rready = percent(bready_percent);
+      csr_to_sample();
+      if (!rst_csr_n) begin
+        break;
+      end
+      if (csr_rvalid && csr_rready) begin
+        if (!ar_done) begin
+          fail($sformatf("read data for 0x%03h before its address was taken", address));
+        end
+        response = csr_rresp;
+        data = csr_rdata;
+        r_done = 1'b1;
+      end
+      if (csr_arvalid && csr_arready) begin
+        ar_done = 1'b1;
+        csr_address_edge = edge_count + 1;
+      end
+      cycles++;
+      if (cycles > 2000) begin
+        fail($sformatf("read of 0x%03h not answered", address));
+        break;
+      end
+      csr_to_drive();
+    end
+    csr_arvalid = 1'b0;
+    csr_rready = 1'b0;
+    read_active = 1'b0;
+  endtask
+
+  // Responses appear only for a transfer in progress, and hold until taken
+  bit          b_waiting;
+  bit          r_waiting;
+  logic [1:0]  b_held;
+  logic [33:0] r_held;
+
+  always begin
+    csr_to_sample();
+    if (judging && rst_csr_n) begin
+      if (csr_bvalid && !write_active) fail("bvalid with no write in progress");
+      if (csr_rvalid && !read_active) fail("rvalid with no read in progress");
+      if (b_waiting && (!csr_bvalid || csr_bresp != b_held)) fail("write response changed before bready");
+      if (r_waiting && (!csr_rvalid || {csr_rresp, csr_rdata} != r_held)) fail("read response changed before rready");
+    end
+    b_waiting = rst_csr_n && csr_bvalid && !csr_bready;
+    r_waiting = rst_csr_n && csr_rvalid && !csr_rready;
+    b_held = csr_bresp;
+    r_held = {csr_rresp, csr_rdata};
+  end
+
+  // Register model
+  function automatic logic [31:0] register_mask(logic [11:0] address);
+    if (address == SIZE_ADDRESS) return 32'h1FFF_1FFF;
+    if (address == PITCH_ADDRESS) return 32'h000F_FFC0;
+    if (address >= 12'h100 && address[1:0] == 2'b00) return address[2] ? 32'h0000_00FF : 32'hFFFF_FFC0;
+    return 32'h0;
+  endfunction
+
+  function automatic void apply_shadow();
+    picture_width = int'(shadow[SIZE_ADDRESS][12:0]);
+    picture_height = int'(shadow[SIZE_ADDRESS][28:16]);
+    pitch = longint'(shadow[PITCH_ADDRESS]);
+    for (int s = 0; s < 16; s++) begin
+      logic [11:0] base;
+      base = 12'h100 + 12'(16 * s);
+      luma_base[s] = longint'({shadow[base + 12'h4][7:0], shadow[base]});
+      chroma_base[s] = longint'({shadow[base + 12'hC][7:0], shadow[base + 12'h8]});
+    end
+  endfunction
+
+  function automatic void clear_shadow();
+    shadow.delete();
+    shadow[SIZE_ADDRESS] = '0;
+    shadow[PITCH_ADDRESS] = '0;
+    for (int s = 0; s < 16; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        shadow[12'h100 + 12'(16 * s + 4 * k)] = '0;
+      end
+    end
+    apply_shadow();
+  endfunction
+
+  function automatic void shadow_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    logic [31:0] value;
+    if (!shadow.exists(address)) return;
+    value = shadow[address];
+    for (int b = 0; b < 4; b++) begin
+      if (strobe[b]) value[8 * b +: 8] = data[8 * b +: 8];
+    end
+    shadow[address] = value & register_mask(address);
+    apply_shadow();
+  endfunction
+
+  // Write with its expected answer; the model follows the register file
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [1:0] want = OKAY,
+                                logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    if (is_configuration(address)) fabric.configuration_settled = 1'b0;
+    csr_write(address, data, strobe, response);
+    if (response == OKAY && is_configuration(address)) shadow_write(address, data, strobe);
+    fabric.configuration_settled = 1'b1;
+    if (response != want) begin
+      fail($sformatf("write 0x%08h to 0x%03h: bresp %b, expected %b", data, address, response, want));
+    end
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, input logic [1:0] want = OKAY);
+    logic [1:0] response;
+    csr_read(address, data, response);
+    if (response != want) begin
+      fail($sformatf("read of 0x%03h: rresp %b, expected %b", address, response, want));
+    end
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    read_register(address, data);
+    if ((data & mask) != (want & mask)) begin
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, want, mask));
+    end
+  endtask
+
+  task automatic check_shadow();
+    foreach (shadow[address]) begin
+      expect_register(address, shadow[address]);
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Pictures and coded units
+  // ---------------------------------------------------------------------------------------
+
+  longint base_offset;
+
+  function automatic longint plane_base(int slot, int plane);
+    longint high;
+    high = slot[0] ? 40'h80_0000_0000 : 40'h0;
+    return high + longint'(slot) * 40'h1000_0000 + longint'(plane) * 40'h0800_0000 + base_offset;
+  endfunction
+
+  task automatic configure_picture(int width, int height, int row_pitch);
+    write_register(SIZE_ADDRESS, {3'b0, 13'(height), 3'b0, 13'(width)});
+    write_register(PITCH_ADDRESS, 32'(row_pitch));
+  endtask
+
+  task automatic configure_slot(int slot, longint luma, longint chroma);
+    logic [11:0] base;
+    base = 12'h100 + 12'(16 * slot);
+    write_register(base, luma[31:0]);
+    write_register(base + 12'h4, {24'b0, luma[39:32]});
+    write_register(base + 12'h8, chroma[31:0]);
+    write_register(base + 12'hC, {24'b0, chroma[39:32]});
+    fabric.slot_configured[slot] = 1'b1;
+  endtask
+
+  task automatic configure_slots(int count);
+    for (int s = 0; s < count; s++) begin
+      configure_slot(s, plane_base(s, 0), plane_base(s, 1));
+    end
+  endtask
+
+  function automatic logic [107:0] make_cpmv(int mvx, int mvy, int spread);
+    logic [107:0] cpmv;
+    int limit;
+    limit = (1 << 17) - 1;
+    for (int k = 0; k < 3; k++) begin
+      int dx;
+      int dy;
+      dx = (k == 0) ? 0 : random_between(-spread, spread);
+      dy = (k == 0) ? 0 : random_between(-spread, spread);
+      cpmv[36 * k +: 18] = 18'(clip3(-limit - 1, limit, mvx + dx));
+      cpmv[36 * k + 18 +: 18] = 18'(clip3(-limit - 1, limit, mvy + dy));
+    end
+    return cpmv;
+  endfunction
+
+  function automatic command_t make_command(int x, int y, int log2w, int log2h, logic [1:0] dir, int slot0,
+                                            int slot1, int mvx, int mvy, int jitter, int spread);
+    command_t c;
+    c.x = 13'(x);
+    c.y = 13'(y);
+    c.log2w = 3'(log2w);
+    c.log2h = 3'(log2h);
+    c.dir = dir;
+    c.six_param = 1'($urandom);
+    c.ref_l0 = 4'(slot0);
+    c.ref_l1 = 4'(slot1);
+    c.cpmv_l0 = make_cpmv(mvx + random_between(-jitter, jitter), mvy + random_between(-jitter, jitter), spread);
+    c.cpmv_l1 = make_cpmv(mvx + random_between(-jitter, jitter), mvy + random_between(-jitter, jitter), spread);
+    c.bcw_idx = 3'($urandom);
+    c.prof_l0 = 1'($urandom);
+    c.prof_l1 = 1'($urandom);
+    return c;
+  endfunction
+
+  function automatic logic [1:0] random_dir(int bi_percent);
+    if (percent(bi_percent)) return 2'b11;
+    case ($urandom_range(2))
+      0: return 2'b01;
+      1: return 2'b10;
+      default: return 2'b00;
+    endcase
+  endfunction
+
+  function automatic int descriptor_count(command_t c);
+    return 5 * (1 << (int'(c.log2w) + int'(c.log2h) - 6)) * (is_bi(c) ? 2 : 1);
+  endfunction
+
+  // Cached regions, each a rectangle of tiles of one slot
+  int region_slot [$];
+  int region_tc [$];
+  int region_tr [$];
+  int region_columns [$];
+  int region_rows [$];
+
+  function automatic bit inside_regions(command_t c);
+    int_queue_t keys;
+    keys = descriptor_keys(c);
+    foreach (keys[n]) begin
+      bit found;
+      int slot;
+      int tc;
+      int tr;
+      if (keys[n] < 0) continue;
+      slot = keys[n] >> 18;
+      tc = (keys[n] >> 9) & 511;
+      tr = keys[n] & 511;
+      found = 1'b0;
+      foreach (region_slot[r]) begin
+        if (slot == region_slot[r] && tc >= region_tc[r] && tc < region_tc[r] + region_columns[r] &&
+            tr >= region_tr[r] && tr < region_tr[r] + region_rows[r]) begin
+          found = 1'b1;
+        end
+      end
+      if (!found) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // A coded unit whose windows stay inside region r
+  function automatic command_t region_command(int r, int max_log2w, int max_log2h, int bi_percent, int other_region);
+    command_t c;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      int log2w;
+      int log2h;
+      int left;
+      int top;
+      int width;
+      int height;
+      int x;
+      int y;
+      int jitter;
+      log2w = random_between(3, max_log2w);
+      log2h = random_between(3, max_log2h);
+      left = 18 * region_tc[r];
+      top = 16 * region_tr[r];
+      width = 18 * region_columns[r];
+      height = 16 * region_rows[r];
+      if ((1 << log2w) + 6 > width || (1 << log2h) + 6 > height) continue;
+      x = left + 4 * random_between(1, (width - (1 << log2w) - 4) / 4);
+      y = top + 4 * random_between(1, (height - (1 << log2h) - 4) / 4);
+      jitter = (attempt < 200) ? 24 : 4;
+      c = make_command(x, y, log2w, log2h, random_dir(bi_percent), region_slot[r],
+                       region_slot[(other_region >= 0) ? other_region : r], 0, 0, jitter, jitter);
+      if (inside_regions(c)) return c;
+    end
+    c = make_command(18 * region_tc[r] + 4, 16 * region_tr[r] + 4, 3, 3, 2'b01, region_slot[r], region_slot[r],
+                     0, 0, 0, 0);
+    return c;
+  endfunction
+
+  // Expected lookups from an empty cache, for at most 16 tiles
+  int_queue_t lookup_allocated;
+  int lookup_hits;
+
+  function automatic void expect_lookups(command_t commands [$]);
+    bit present [int];
+    lookup_allocated.delete();
+    lookup_hits = 0;
+    foreach (commands[k]) begin
+      int_queue_t keys;
+      bit all_hit;
+      keys = descriptor_keys(commands[k]);
+      all_hit = 1'b1;
+      foreach (keys[n]) begin
+        if (keys[n] < 0) begin
+          if (all_hit) lookup_hits++;
+          all_hit = 1'b1;
+        end else if (!present.exists(keys[n])) begin
+          present[keys[n]] = 1'b1;
+          lookup_allocated.push_back(keys[n]);
+          all_hit = 1'b0;
+        end
+      end
+    end
+    if (lookup_allocated.size() > 16) begin
+      $display("NOTE scenario allocates %0d tiles, counts not predicted", lookup_allocated.size());
+    end
+  endfunction
+
+  // The requests since the fabric's log was cleared must be exactly the fills of the allocated tiles
+  task automatic check_fills(string label);
+    int want [longint];
+    int extra;
+    int missing;
+    extra = 0;
+    missing = 0;
+    foreach (lookup_allocated[k]) begin
+      burst_queue_t bursts;
+      bursts = tile_fill(lookup_allocated[k]);
+      foreach (bursts[b]) begin
+        longint key;
+        key = {bursts[b].address, bursts[b].len};
+        want[key] = want.exists(key) ? want[key] + 1 : 1;
+      end
+    end
+    foreach (fabric.requests[n]) begin
+      longint key;
+      key = {fabric.requests[n].address, fabric.requests[n].len};
+      if (want.exists(key) && want[key] > 0) begin
+        want[key]--;
+      end else begin
+        extra++;
+        if (extra <= 5) fail($sformatf("%s: unexpected read 0x%010h len %0d", label, fabric.requests[n].address,
+                                       fabric.requests[n].len));
+      end
+    end
+    foreach (want[key]) begin
+      if (want[key] > 0) begin
+        missing++;
+        if (missing <= 5) fail($sformatf("%s: missing read 0x%010h len %0d", label, key[47:8], key[7:0]));
+      end
+    end
+    $display("%s: %0d tiles, %0d reads, %0d unexpected, %0d missing", label, lookup_allocated.size(),
+             fabric.requests.size(), extra, missing);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Sequencing
+  // ---------------------------------------------------------------------------------------
+
+  function automatic bit units_pending();
+    return command_queue.size() > 0 || (cmd_valid && !command_hold) || open_commands.size() > 0;
+  endfunction
+
+  function automatic bit work_pending();
+    return units_pending() || fabric.outstanding > 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 200000);
+    longint start;
+    start = edge_count;
+    while (work_pending()) begin
+      step();
+      if (edge_count - last_progress_edge > 20000 && open_commands.size() > 0) begin
+        fail($sformatf("no beat for 20000 cycles, cu %0d open, %0d beats of it taken", open_ids[0], beat_number));
+        finish_test();
+      end
+      if (edge_count - start > limit) begin
+        fail("work did not drain");
+        finish_test();
+      end
+    end
+    step(4);
+  endtask
+
+  task automatic send(command_t c);
+    command_queue.push_back(c);
+  endtask
+
+  task automatic reset_scoreboard();
+    command_queue.delete();
+    open_commands.delete();
+    open_ids.delete();
+    expected.delete();
+    expected_ready = 1'b0;
+    command_taken = 1'b0;
+  endtask
+
+  task automatic initialise();
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b1;
+    rst_csr_n = 1'b1;
+    judging = 1'b0;
+    cmd_valid = 1'b0;
+    drive_command(junk_command());
+    pred_ready = 1'b0;
+    csr_awvalid = 1'b0;
+    csr_awaddr = '0;
+    csr_wvalid = 1'b0;
+    csr_wdata = '0;
+    csr_wstrb = '0;
+    csr_bready = 1'b0;
+    csr_arvalid = 1'b0;
+    csr_araddr = '0;
+    csr_rready = 1'b0;
+    error_count = 0;
+    mismatch_count = 0;
+    command_gap_percent = 0;
+    command_hold = 1'b0;
+    command_quiet = 1'b0;
+    command_taken = 1'b0;
+    command_offered = '0;
+    last_accept_edge = 0;
+    accepted_count = 0;
+    finished_count = 0;
+    beat_count = 0;
+    beat_number = 0;
+    last_progress_edge = 0;
+    pred_ready_percent = 100;
+    pred_waiting = 1'b0;
+    pred_held = '0;
+    measuring = 1'b0;
+    measure_started = 1'b0;
+    measure_first_edge = 0;
+    measure_last_edge = 0;
+    measure_units = 0;
+    window_cycles = 0;
+    window_units = 0;
+    probe_armed = 1'b0;
+    probe_accept_edge = 0;
+    probe_valid_edge = 0;
+    core_reset_edges = 0;
+    csr_reset_edges = 0;
+    core_reset_csr_edges = 0;
+    bready_percent = 100;
+    write_active = 1'b0;
+    read_active = 1'b0;
+    csr_address_edge = 0;
+    b_waiting = 1'b0;
+    r_waiting = 1'b0;
+    b_held = '0;
+    r_held = '0;
+    base_offset = 0;
+    reset_scoreboard();
+    clear_configuration();
+    clear_shadow();
+  endtask
+
+  // Both resets from power-up; outputs are judged once the reset has acted
+  task automatic power_up();
+    step(1);
+    rst_n = 1'b0;
+    rst_csr_n = 1'b0;
+    step(3);
+    judging = 1'b1;
+    step(6);
+    rst_n = 1'b1;
+    rst_csr_n = 1'b1;
+    step(4);
+  endtask
+
+  task automatic finish_test();
+    step(2);
+    if (open_commands.size() > 0 || command_queue.size() > 0) begin
+      fail($sformatf("%0d coded units not finished, %0d not sent", open_commands.size(), command_queue.size()));
+    end
+    error_count += fabric.error_count;
+    $display("summary: %0d coded units accepted, %0d finished, %0d beats, %0d reads, peak %0d outstanding",
+             accepted_count, finished_count, beat_count, fabric.request_count, fabric.outstanding_peak);
+    if (error_count > 0) begin
+      $display("BENCH FAIL %s: %0d errors, %0d beat mismatches", test_name, error_count, mismatch_count);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Resets in the middle of a test
+  // ---------------------------------------------------------------------------------------
+
+  // Core reset: the bench's own ports drop at the assertion, then offer transfers that must wait
+  task automatic assert_core_reset();
+    rst_n = 1'b0;
+    command_hold = 1'b1;
+    cmd_valid = 1'b0;
+    reset_scoreboard();
+    clear_shadow();
+    for (int s = 0; s < 16; s++) begin
+      fabric.slot_configured[s] = 1'b0;
+    end
+    step(1);
+    cmd_valid = 1'b1;
+    drive_command(junk_command());
+  endtask
+
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    cmd_valid = 1'b0;
+    command_hold = 1'b0;
+  endtask
+
+  task automatic expect_reset_registers();
+    expect_register(STATUS_ADDRESS, 32'h1);
+    expect_register(ERROR_LO_ADDRESS, 32'h0);
+    expect_register(ERROR_HI_ADDRESS, 32'h0);
+    expect_register(HIT_ADDRESS, 32'h0);
+    expect_register(MISS_ADDRESS, 32'h0);
+    check_shadow();
+  endtask
+
+  task automatic core_reset_while_idle();
+    assert_core_reset();
+    step(3);
+    release_core_reset();
+    step(4);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Coded units
+  // ---------------------------------------------------------------------------------------
+
+  // Anywhere in the picture, moving up to reach samples
+  function automatic command_t random_command(int max_log2w, int max_log2h, int bi_percent, int slots, int reach,
+                                              int spread);
+    int log2w;
+    int log2h;
+    int x;
+    int y;
+    log2w = random_between(3, max_log2w);
+    log2h = random_between(3, max_log2h);
+    while ((1 << log2w) > picture_width) log2w--;
+    while ((1 << log2h) > picture_height) log2h--;
+    x = 4 * random_between(0, (picture_width - (1 << log2w)) / 4);
+    y = 4 * random_between(0, (picture_height - (1 << log2h)) / 4);
+    return make_command(x, y, log2w, log2h, random_dir(bi_percent), random_between(0, slots - 1),
+                        random_between(0, slots - 1), random_between(-reach, reach), random_between(-reach, reach),
+                        16, spread);
+  endfunction
+
+  function automatic int subblock_units(command_t c);
+    return (1 << (int'(c.log2w) + int'(c.log2h) - 4)) * (is_bi(c) ? 2 : 1);
+  endfunction
+
+  task automatic send_random(int units, int max_log2w, int max_log2h, int bi_percent, int slots, int reach,
+                             int spread);
+    while (units > 0) begin
+      command_t c;
+      c = random_command(max_log2w, max_log2h, bi_percent, slots, reach, spread);
+      send(c);
+      units -= subblock_units(c);
+    end
+  endtask
+
+  function automatic void add_region(int slot, int tc, int tr, int columns, int rows);
+    region_slot.push_back(slot);
+    region_tc.push_back(tc);
+    region_tr.push_back(tr);
+    region_columns.push_back(columns);
+    region_rows.push_back(rows);
+  endfunction
+
+  function automatic void clear_regions();
+    region_slot.delete();
+    region_tc.delete();
+    region_tr.delete();
+    region_columns.delete();
+    region_rows.delete();
+  endfunction
+
+  // Zero-motion unit that touches every tile of a region and no other
+  function automatic command_t region_fill_command(int r, int log2w, int log2h);
+    return make_command(18 * region_tc[r] + 4, 16 * region_tr[r] + 8, log2w, log2h, 2'b01, region_slot[r],
+                        region_slot[r], 0, 0, 0, 0);
+  endfunction
+
+  task automatic flush_cache();
+    write_register(CONTROL_ADDRESS, 32'h1);
+  endtask
+
+  // One unit from an empty cache, checking every read it causes
+  task automatic fresh_unit(command_t c, string label);
+    command_t list [$];
+    flush_cache();
+    fabric.clear_observations();
+    list.push_back(c);
+    expect_lookups(list);
+    send(c);
+    wait_idle();
+    if (lookup_allocated.size() <= 16) begin
+      check_fills(label);
+    end
+  endtask
+
+  task automatic read_counters(output logic [31:0] hits, output logic [31:0] misses);
+    read_register(HIT_ADDRESS, hits);
+    read_register(MISS_ADDRESS, misses);
+  endtask
+
+  // ---------------------------------------------------------------------------------------
+  // Tests
+  // ---------------------------------------------------------------------------------------
+
+  // Sustained all-hit work, hit latency, misses, then idle
+  task automatic all_hit_segment(int max_log2w, int bi_percent, int other_region, string label);
+    logic [31:0] hits_before;
+    logic [31:0] misses_before;
+    logic [31:0] hits_after;
+    logic [31:0] misses_after;
+    int descriptors;
+    int units;
+    command_t c;
+    read_counters(hits_before, misses_before);
+    fabric.clear_observations();
+    start_window();
+    descriptors = 0;
+    units = 0;
+    while (units < 900) begin
+      c = region_command(0, max_log2w, 4, bi_percent, other_region);
+      send(c);
+      units += subblock_units(c);
+      descriptors += descriptor_count(c);
+    end
+    wait_idle();
+    close_window();
+    if (fabric.request_count != 0) begin
+      fail($sformatf("%s: %0d reads in the all-hit part", label, fabric.request_count));
+    end
+    read_counters(hits_after, misses_after);
+    if (hits_after - hits_before != 32'(descriptors) || misses_after != misses_before) begin
+      fail($sformatf("%s: HIT_COUNT rose by %0d for %0d descriptors, MISS_COUNT by %0d", label,
+                     hits_after - hits_before, descriptors, misses_after - misses_before));
+    end
+  endtask
+
+  task automatic test_workload();
+    real busy_start;
+    real busy_end;
+    real idle_start;
+    real idle_end;
+    command_t c;
+
+    base_offset = 64 * longint'(random_between(0, 4095));
+    configure_picture(7680, 4320, 15360);
+    configure_slots(4);
+
+    // one picture, a region of 8 x 2 tiles filled once
+    clear_regions();
+    add_region(0, 20, 10, 8, 2);
+    send(region_fill_command(0, 7, 4));
+    wait_idle();
+    busy_start = $realtime / 1ns;
+    all_hit_segment(7, 70, -1, "one picture");
+
+    // two pictures of 4 x 2 tiles each, bi-predicted across them
+    clear_regions();
+    add_region(1, 40, 20, 4, 2);
+    add_region(2, 40, 20, 4, 2);
+    send(region_fill_command(0, 6, 4));
+    send(region_fill_command(1, 6, 4));
+    wait_idle();
+    all_hit_segment(6, 90, 1, "two pictures");
+    busy_end = $realtime / 1ns;
+    $display("all-hit part: %0d cycles for %0d subblock-directions", window_cycles, window_units);
+    $display("FIGURE subblock_cycles %0.3f", real'(window_cycles) / real'(window_units));
+
+    // hit latency: one uni unit, the unit idle, every tile valid
+    step(100);
+    c = region_command(0, 3, 3, 0, -1);
+    c.dir = 2'b01;
+    probe_armed = 1'b1;
+    send(c);
+    wait_idle();
+    if (fabric.request_count != 0) begin
+      fail("the latency probe missed the cache");
+    end
+    $display("FIGURE hit_latency_cycles %0d", probe_valid_edge - last_accept_edge);
+
+    // misses across the picture
+    fabric.latency_min = 20;
+    fabric.latency_max = 128;
+    send_random(400, 6, 6, 60, 4, 400, 64);
+    wait_idle();
+    expect_register(STATUS_ADDRESS, 32'h1);
+
+    // idle with the clock running
+    step(200);
+    fabric.quiet = 1'b1;
+    command_quiet = 1'b1;
+    idle_start = $realtime / 1ns;
+    step(2200);
+    idle_end = $realtime / 1ns;
+    if (fabric.request_count == 0) fail("no misses in the miss part");
+    $display("FIGURE busy_start_ns %0.1f", busy_start);
+    $display("FIGURE busy_end_ns %0.1f", busy_end);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", idle_end);
+  endtask
+
+  // Wide units streaming through misses at the fabric's longest latency
+  task automatic test_miss_stream();
+    real cycles;
+    configure_picture(7680, 4320, 15360);
+    configure_slots(4);
+    fabric.latency_min = 128;
+    fabric.latency_max = 128;
+    start_window();
+    send(make_command(1000, 1000, 7, 5, 2'b01, 0, 0, 40, -24, 16, 24));
+    send(make_command(1200, 1100, 7, 5, 2'b11, 1, 2, -60, 30, 16, 24));
+    send(make_command(1600, 1200, 7, 4, 2'b10, 3, 3, 8, 8, 16, 48));
+    send(make_command(1900, 1300, 7, 5, 2'b01, 2, 2, 0, 0, 16, 16));
+    wait_idle();
+    close_window();
+    cycles = real'(window_cycles) / real'(window_units);
+    $display("miss stream: %0d cycles for %0d subblock-directions, %0d reads, peak %0d outstanding", window_cycles,
+             window_units, fabric.request_count, fabric.outstanding_peak);
+    $display("FIGURE miss_subblock_cycles %0.3f", cycles);
+    if (cycles > 8.0) begin
+      fail($sformatf("%0.3f cycles per subblock-direction on misses, limit 8", cycles));
+    end
+  endtask
+
+  // A single unit followed by silence must deliver all of its beats
+  task automatic lone_unit(command_t c, string label, int stall);
+    int beats_before;
+    int taken;
+    fabric.clear_observations();
+    step(300);
+    beats_before = beat_count;
+    if (stall > 0) pred_ready_percent = 0;
+    send(c);
+    if (stall > 0) begin
+      step(stall);
+      expect_register(STATUS_ADDRESS, 32'h0, 32'h1);
+      pred_ready_percent = 100;
+    end
+    for (int cycle = 0; cycle < 2000 && units_pending(); cycle++) begin
+      step();
+    end
+    taken = beat_count - beats_before;
+    if (units_pending()) begin
+      fail($sformatf("%s: %0d of %0d beats delivered", label, taken, 6 * (descriptor_count(c) / 5) / (is_bi(c) ? 2 : 1)));
+      reset_scoreboard();
+    end
+    if (fabric.request_count != 0) fail($sformatf("%s: %0d reads, expected all hits", label, fabric.request_count));
+    step(10);
+    expect_register(STATUS_ADDRESS, 32'h1);
+  endtask
+
+  task automatic test_lone_cu();
+    command_t short_unit;
+    command_t wide_unit;
+    configure_picture(1920, 1080, 3840);
+    configure_slots(2);
+    clear_regions();
+    add_region(0, 10, 10, 4, 2);
+    add_region(1, 10, 10, 4, 2);
+    send(region_fill_command(0, 6, 4));
+    send(region_fill_command(1, 6, 4));
+    wait_idle();
+
+    short_unit = region_command(0, 3, 3, 0, -1);
+    short_unit.dir = 2'b01;
+    short_unit.log2w = 3'd3;
+    short_unit.log2h = 3'd3;
+    lone_unit(short_unit, "lone 8x8 uni", 0);
+    short_unit.dir = 2'b11;
+    short_unit.ref_l1 = 4'd1;
+    lone_unit(short_unit, "lone 8x8 bi", 0);
+    wide_unit = region_command(0, 5, 4, 100, 1);
+    wide_unit.prof_l0 = 1'b1;
+    wide_unit.prof_l1 = 1'b1;
+    lone_unit(wide_unit, "lone unit with PROF", 0);
+    short_unit.dir = 2'b10;
+    lone_unit(short_unit, "lone unit behind a stalled output", 400);
+  endtask
+
+  // Registers, configuration changes while idle and while busy
+  task automatic test_config();
+    logic [11:0] unlisted [$];
+    logic [31:0] data;
+    logic [31:0] hits;
+    logic [31:0] misses;
+    logic [1:0] response;
+    command_t c;
+    command_t list [$];
+    logic [31:0] size_value;
+
+    // reset values
+    expect_register(ID_ADDRESS, ID_VALUE);
+    expect_register(CONTROL_ADDRESS, 32'h0);
+    expect_reset_registers();
+
+    // unlisted addresses
+    unlisted = '{12'h01C, 12'h028, 12'h030, 12'h0FC, 12'h200, 12'h204, 12'h7F0, 12'hFFC};
+    foreach (unlisted[n]) begin
+      read_register(unlisted[n], data, SLVERR);
+      if (data != 0) fail($sformatf("unlisted 0x%03h reads 0x%08h", unlisted[n], data));
+      write_register(unlisted[n], 32'hFFFF_FFFF, SLVERR);
+    end
+
+    // read-only registers
+    write_register(ID_ADDRESS, 32'h0, SLVERR);
+    write_register(ERROR_LO_ADDRESS, 32'hFFFF_FFFF, SLVERR);
+    write_register(ERROR_HI_ADDRESS, 32'hFFFF_FFFF, SLVERR);
+    write_register(HIT_ADDRESS, 32'hFFFF_FFFF, SLVERR);
+    write_register(MISS_ADDRESS, 32'hFFFF_FFFF, SLVERR);
+    expect_register(ID_ADDRESS, ID_VALUE);
+    expect_reset_registers();
+
+    // read and write fields
+    write_register(SIZE_ADDRESS, 32'hFFFF_FFFF);
+    write_register(PITCH_ADDRESS, 32'hFFFF_FFFF);
+    for (int s = 0; s < 16; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        write_register(12'h100 + 12'(16 * s + 4 * k), (s % 3 == 0) ? 32'hFFFF_FFFF : $urandom);
+      end
+    end
+    check_shadow();
+    write_register(SIZE_ADDRESS, 32'h1234_5678, OKAY, 4'b0101);
+    write_register(PITCH_ADDRESS, 32'h0000_0000, OKAY, 4'b0010);
+    write_register(12'h134, 32'hA5A5_A5A5, OKAY, 4'b1110);
+    check_shadow();
+
+    // status bits are write-one-to-clear or read-only
+    write_register(STATUS_ADDRESS, 32'hFFFF_FFFF);
+    write_register(STATUS_ADDRESS, 32'h0);
+    expect_register(STATUS_ADDRESS, 32'h1);
+
+    // address before data and data before address
+    csr_write(PITCH_ADDRESS, 32'h0000_1000, 4'hF, response, 0, 3);
+    if (response == OKAY) shadow_write(PITCH_ADDRESS, 32'h0000_1000, 4'hF);
+    csr_write(PITCH_ADDRESS, 32'h0000_2000, 4'hF, response, 4, 0);
+    if (response == OKAY) shadow_write(PITCH_ADDRESS, 32'h0000_2000, 4'hF);
+    bready_percent = 30;
+    check_shadow();
+    bready_percent = 100;
+
+    // a read and a write waiting at once
+    fork
+      expect_register(ID_ADDRESS, ID_VALUE);
+      write_register(PITCH_ADDRESS, 32'h0000_0F00);
+    join
+    check_shadow();
+
+    // working configuration
+    for (int s = 0; s < 16; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        write_register(12'h100 + 12'(16 * s + 4 * k), 32'h0);
+      end
+    end
+    base_offset = 64 * longint'(random_between(0, 4095));
+    configure_picture(1920, 1080, 3904);
+    configure_slots(4);
+
+    // first use, then all hits
+    c = make_command(600, 400, 4, 4, 2'b11, 3, 1, 12, -20, 16, 20);
+    list.push_back(c);
+    fresh_unit(c, "first use");
+    read_counters(hits, misses);
+    if (hits != 32'(lookup_hits) || misses != 32'(lookup_allocated.size())) begin
+      fail($sformatf("HIT_COUNT %0d MISS_COUNT %0d, expected %0d and %0d", hits, misses, lookup_hits,
+                     lookup_allocated.size()));
+    end
+    fabric.clear_observations();
+    send(c);
+    wait_idle();
+    if (fabric.request_count != 0) fail($sformatf("repeated unit made %0d reads", fabric.request_count));
+    expect_register(HIT_ADDRESS, hits + 32'(descriptor_count(c)));
+    expect_register(MISS_ADDRESS, misses);
+
+    // a picture-table write while idle must invalidate every tile
+    step(300);
+    base_offset = base_offset + 64 * 4096;
+    configure_slot(3, plane_base(3, 0), plane_base(3, 1));
+    fabric.clear_observations();
+    expect_lookups(list);
+    send(c);
+    wait_idle();
+    check_fills("after a table write while idle");
+
+    // flush, size and pitch writes while idle
+    step(300);
+    flush_cache();
+    fabric.clear_observations();
+    send(c);
+    wait_idle();
+    check_fills("after a flush while idle");
+    step(300);
+    size_value = shadow[SIZE_ADDRESS];
+    write_register(SIZE_ADDRESS, size_value);
+    fabric.clear_observations();
+    send(c);
+    wait_idle();
+    check_fills("after a size write while idle");
+    step(300);
+    write_register(PITCH_ADDRESS, 32'd4096);
+    fabric.clear_observations();
+    send(c);
+    wait_idle();
+    check_fills("after a pitch write while idle");
+
+    // core reset while idle clears configuration and tiles
+    step(300);
+    core_reset_while_idle();
+    expect_register(ID_ADDRESS, ID_VALUE);
+    expect_reset_registers();
+    configure_picture(1920, 1080, 4096);
+    configure_slots(4);
+    fabric.clear_observations();
+    send(c);
+    wait_idle();
+    check_fills("after a core reset while idle");
+    read_counters(hits, misses);
+    if (hits != 32'(lookup_hits) || misses != 32'(lookup_allocated.size())) begin
+      fail($sformatf("after reset HIT_COUNT %0d MISS_COUNT %0d, expected %0d and %0d", hits, misses, lookup_hits,
+                     lookup_allocated.size()));
+    end
+
+    // configuration writes while busy are refused
+    fabric.latency_min = 128;
+    fabric.latency_max = 128;
+    send(make_command(200, 200, 6, 6, 2'b11, 0, 2, 30, 30, 16, 32));
+    step(30);
+    write_register(12'h130, 32'h0001_0000, SLVERR);
+    write_register(12'h13C, 32'h0000_0011, SLVERR);
+    write_register(CONTROL_ADDRESS, 32'h1, SLVERR);
+    write_register(SIZE_ADDRESS, 32'h0100_0100, SLVERR);
+    write_register(PITCH_ADDRESS, 32'h0000_8000, SLVERR);
+    expect_register(STATUS_ADDRESS, 32'h0, 32'h1);
+    write_register(STATUS_ADDRESS, 32'h2);
+    check_shadow();
+    wait_idle();
+    fabric.latency_min = 8;
+    fabric.latency_max = 40;
+
+    // a configuration write and a command meeting while idle: either order, consistently
+    step(300);
+    fabric.configuration_settled = 1'b0;
+    fork
+      begin
+        csr_write(PITCH_ADDRESS, 32'd3904, 4'hF, response);
+        if (response == OKAY) shadow_write(PITCH_ADDRESS, 32'd3904, 4'hF);
+        fabric.configuration_settled = 1'b1;
+        $display("write meeting a command answered %b", response);
+      end
+      send(c);
+    join
+    wait_idle();
+    check_shadow();
+    send_random(200, 5, 5, 50, 4, 64, 32);
+    wait_idle();
+  endtask
+
+  // Picture edges, clipped reads and 4 KB splits
+  task automatic edge_units(int count, int reach);
+    for (int n = 0; n < count; n++) begin
+      command_t c;
+      int log2w;
+      int log2h;
+      int side;
+      int x;
+      int y;
+      log2w = random_between(3, 4);
+      log2h = random_between(3, 4);
+      side = n % 4;
+      x = (side == 0 || side == 2) ? picture_width - (1 << log2w) : 4 * random_between(0, 3);
+      y = (side == 1 || side == 2) ? picture_height - (1 << log2h) : 4 * random_between(0, 3);
+      if (side == 3) x = picture_width - (1 << log2w) - 4 * random_between(0, 2);
+      c = make_command(x & ~3, y & ~3, log2w, log2h, random_dir(40), random_between(0, 3), random_between(0, 3),
+                       (side == 3) ? 0 : ((x > picture_width / 2) ? reach : -reach),
+                       (y > picture_height / 2) ? reach : -reach, 24, 24);
+      fresh_unit(c, $sformatf("edge unit %0d at %0d,%0d", n, x, y));
+    end
+  endtask
+
+  task automatic test_edges();
+    int splits;
+    int found_tc;
+    int found_tr;
+    command_t c;
+
+    // 8K picture, rows exactly one pitch apart
+    base_offset = 64 * longint'(random_between(0, 4095));
+    configure_picture(7680, 4320, 15360);
+    configure_slots(4);
+    fresh_unit(make_command(7672, 2000, 3, 3, 2'b01, 0, 0, 0, 0, 0, 0), "last tile column");
+    fresh_unit(make_command(7664, 4304, 4, 4, 2'b11, 1, 2, 400, 400, 16, 16), "bottom-right corner");
+    fresh_unit(make_command(0, 0, 4, 3, 2'b11, 3, 0, -2000, -3000, 16, 64), "beyond the top-left corner");
+    fresh_unit(make_command(3000, 4312, 3, 3, 2'b10, 1, 1, 0, 5000, 16, 16), "below the bottom");
+    edge_units(6, 300);
+
+    // a unit whose tile has a row across a 4 KB boundary
+    found_tc = -1;
+    found_tr = -1;
+    for (int tr = 100; tr < 140 && found_tc < 0; tr++) begin
+      for (int tc = 100; tc < 110 && found_tc < 0; tc++) begin
+        for (int r = 0; r < 16; r++) begin
+          longint address;
+          address = (luma_base[0] + longint'(16 * tr + r) * pitch + 36 * tc) & ~longint'(31);
+          if ((address & 4095) == 4064) begin
+            found_tc = tc;
+            found_tr = tr;
+          end
+        end
+      end
+    end
+    splits = 0;
+    if (found_tc >= 0) begin
+      c = make_command(18 * found_tc + 4, 16 * found_tr + 4, 3, 3, 2'b01, 0, 0, 0, 0, 0, 0);
+      fresh_unit(c, "row across 4 KB");
+      foreach (fabric.requests[n]) begin
+        if ((fabric.requests[n].address & 40'hFFF) == 40'hFE0 && fabric.requests[n].len == 0) splits++;
+      end
+    end
+    if (splits == 0) fail("no read was split at a 4 KB boundary");
+
+    // a picture whose last tile row and column are partial
+    step(10);
+    configure_picture(1816, 1080, 3712);
+    configure_slots(4);
+    fresh_unit(make_command(1808, 1072, 3, 3, 2'b01, 0, 0, 200, 200, 0, 0), "partial last tile");
+    edge_units(6, 200);
+
+    // a tiny picture with padding in its pitch
+    configure_picture(72, 40, 192);
+    configure_slots(4);
+    fresh_unit(make_command(0, 0, 6, 5, 2'b11, 0, 1, 0, 0, 40, 300), "whole tiny picture");
+    fresh_unit(make_command(4, 4, 6, 5, 2'b01, 2, 2, -20000, 20000, 16, 800), "far outside a tiny picture");
+    fresh_unit(make_command(0, 0, 3, 3, 2'b11, 3, 2, 131071, -131072, 0, 4000), "extreme vectors");
+    send_random(300, 6, 5, 50, 4, 3000, 600);
+    wait_idle();
+  endtask
+
+  // Each reset alone in the middle of traffic
+  task automatic test_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    logic [31:0] pitch_value;
+    longint release_edge;
+
+    configure_picture(1920, 1080, 3840);
+    configure_slots(4);
+    fabric.latency_min = 10;
+    fabric.latency_max = 100;
+
+    // core reset with beats, reads and a register read in flight
+    send_random(600, 6, 6, 60, 4, 200, 48);
+    while (beat_count < 40 || fabric.outstanding == 0) step();
+    fork
+      begin
+        csr_read(ID_ADDRESS, data, response);
+        if (csr_address_edge < release_edge && response != SLVERR) begin
+          fail($sformatf("register read caught by a core reset answered %b", response));
+        end
+        if (csr_address_edge >= release_edge && (response != OKAY || data != ID_VALUE)) begin
+          fail($sformatf("register read after a core reset answered %b with 0x%08h", response, data));
+        end
+      end
+      begin
+        release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+        assert_core_reset();
+        step(6);
+        release_core_reset();
+        release_edge = edge_count;
+      end
+    join
+
+    // an access in the first cycle after the core reset ends
+    write_register(SIZE_ADDRESS, {3'b0, 13'd1080, 3'b0, 13'd1920});
+    expect_register(PITCH_ADDRESS, 32'h0);
+    expect_reset_registers();
+    configure_picture(1920, 1080, 3840);
+    configure_slots(4);
+    send_random(150, 5, 5, 50, 4, 200, 48);
+    wait_idle();
+
+    // AXI4-Lite reset with traffic and a refused write in flight
+    send_random(600, 6, 6, 60, 4, 200, 48);
+    while (beat_count < 40) step();
+    fork
+      begin
+        csr_write(12'h120, 32'h0000_4000, 4'hF, response);
+        if (response == OKAY) fail("configuration write while busy answered OKAY");
+      end
+      begin
+        step(random_between(0, 5));
+        rst_csr_n = 1'b0;
+        csr_awvalid = 1'b0;
+        csr_wvalid = 1'b0;
+        csr_arvalid = 1'b0;
+        csr_bready = 1'b0;
+        csr_rready = 1'b0;
+      end
+    join
+    step(6);
+    rst_csr_n = 1'b1;
+
+    // an access in the first cycle after the AXI4-Lite reset ends
+    expect_register(ID_ADDRESS, ID_VALUE);
+    check_shadow();
+    wait_idle();
+
+    // AXI4-Lite reset with a write that may or may not reach the register file
+    step(100);
+    pitch_value = 32'd4096;
+    fabric.configuration_settled = 1'b0;
+    fork
+      csr_write(PITCH_ADDRESS, pitch_value, 4'hF, response);
+      begin
+        csr_to_drive();
+        step(random_between(0, 4));
+        rst_csr_n = 1'b0;
+        csr_awvalid = 1'b0;
+        csr_wvalid = 1'b0;
+        csr_bready = 1'b0;
+      end
+    join
+    step(4);
+    rst_csr_n = 1'b1;
+    read_register(PITCH_ADDRESS, data);
+    if (data != pitch_value && data != shadow[PITCH_ADDRESS]) begin
+      fail($sformatf("PITCH reads 0x%08h after an interrupted write", data));
+    end
+    $display("interrupted write %s", (data == pitch_value) ? "reached the register file" : "was dropped");
+    shadow[PITCH_ADDRESS] = data;
+    apply_shadow();
+    fabric.configuration_settled = 1'b1;
+    send_random(200, 5, 5, 50, 4, 200, 48);
+    wait_idle();
+
+    // core reset with long reads outstanding
+    fabric.latency_min = 128;
+    fabric.latency_max = 128;
+    send(make_command(800, 500, 7, 5, 2'b11, 0, 1, 0, 0, 16, 32));
+    while (fabric.outstanding < 8) step();
+    assert_core_reset();
+    step(3);
+    release_core_reset();
+    configure_picture(1920, 1080, 3840);
+    configure_slots(4);
+    send_random(150, 5, 5, 50, 4, 200, 48);
+    wait_idle();
+  endtask
+
+  // Error responses still fill the tile and are reported once
+  task automatic test_read_errors();
+    command_t c;
+    burst_queue_t bursts;
+    longint address;
+    logic [31:0] status;
+
+    base_offset = 64 * longint'(random_between(0, 4095));
+    configure_picture(1920, 1080, 4096);
+    configure_slots(4);
+    fabric.latency_min = 8;
+    fabric.latency_max = 60;
+
+    // one failing burst
+    c = make_command(400, 300, 4, 4, 2'b01, 0, 0, 20, 20, 8, 16);
+    flush_cache();
+    fabric.clear_observations();
+    begin
+      command_t list [$];
+      list.push_back(c);
+      expect_lookups(list);
+    end
+    bursts = tile_fill(lookup_allocated[0]);
+    address = longint'(bursts[3].address);
+    fabric.error_response[address] = 2'b10;
+    send(c);
+    wait_idle();
+    check_fills("unit with an error response");
+    expect_register(STATUS_ADDRESS, 32'h1 | 32'h2 | (32'h2 << 2), 32'hF);
+    expect_register(ERROR_LO_ADDRESS, address[31:0]);
+    expect_register(ERROR_HI_ADDRESS, {24'b0, address[39:32]});
+
+    // write-one-to-clear
+    write_register(STATUS_ADDRESS, 32'h1);
+    expect_register(STATUS_ADDRESS, 32'h3, 32'h3);
+    write_register(STATUS_ADDRESS, 32'h2);
+    expect_register(STATUS_ADDRESS, 32'h1, 32'h3);
+
+    // a failing burst above 4 GB, and a second one behind it, while the bit is clear
+    fabric.error_response.delete();
+    c = make_command(1000, 600, 5, 4, 2'b10, 0, 1, -30, 10, 8, 16);
+    flush_cache();
+    fabric.clear_observations();
+    begin
+      command_t list [$];
+      list.push_back(c);
+      expect_lookups(list);
+    end
+    bursts = tile_fill(lookup_allocated[0]);
+    fabric.error_response[longint'(bursts[1].address)] = 2'b11;
+    fabric.error_response[longint'(bursts[bursts.size() - 1].address)] = 2'b10;
+    send(c);
+    wait_idle();
+    if (!fabric.error_seen) fail("no error response was sent");
+    address = fabric.first_error_address;
+    expect_register(STATUS_ADDRESS, 32'h3 | (32'(fabric.first_error_response) << 2), 32'hF);
+    expect_register(ERROR_LO_ADDRESS, address[31:0]);
+    expect_register(ERROR_HI_ADDRESS, {24'b0, address[39:32]});
+
+    // clearing while busy, then a new error sets the bit again
+    fabric.error_response.delete();
+    fabric.latency_min = 100;
+    fabric.latency_max = 128;
+    c = make_command(200, 100, 6, 5, 2'b01, 2, 2, 0, 0, 8, 16);
+    flush_cache();
+    fabric.clear_observations();
+    begin
+      command_t list [$];
+      list.push_back(c);
+      expect_lookups(list);
+    end
+    bursts = tile_fill(lookup_allocated[lookup_allocated.size() - 1]);
+    address = longint'(bursts[0].address);
+    fabric.error_response[address] = 2'b10;
+    send(c);
+    step(20);
+    write_register(STATUS_ADDRESS, 32'h2);
+    wait_idle();
+    expect_register(STATUS_ADDRESS, 32'h3 | (32'h2 << 2), 32'hF);
+    expect_register(ERROR_LO_ADDRESS, address[31:0]);
+    fabric.error_response.delete();
+    write_register(STATUS_ADDRESS, 32'h2);
+    send_random(200, 5, 5, 50, 4, 200, 48);
+    wait_idle();
+    expect_register(STATUS_ADDRESS, 32'h1, 32'h3);
+  endtask
+
+  // Random stalls on every handshake
+  task automatic test_backpressure();
+    configure_picture(1920, 1080, 3840);
+    configure_slots(4);
+    fabric.latency_min = 1;
+    fabric.latency_max = 128;
+    fabric.arready_percent = 40;
+    fabric.rvalid_percent = 50;
+    pred_ready_percent = 35;
+    command_gap_percent = 30;
+    bready_percent = 50;
+    send_random(500, 7, 6, 50, 4, 300, 64);
+    while (command_queue.size() > 0 && beat_count < 60) step();
+    pred_ready_percent = 0;
+    step(600);
+    pred_ready_percent = 35;
+    wait_idle();
+    expect_register(STATUS_ADDRESS, 32'h1);
+    fabric.arready_percent = 100;
+    fabric.rvalid_percent = 100;
+    pred_ready_percent = 100;
+    command_gap_percent = 0;
+    send_random(300, 7, 7, 50, 4, 300, 64);
+    wait_idle();
+  endtask
+
+  // Random units over a short_unit picture with many slots, so tiles are evicted and lookups stall
+  task automatic test_random();
+    base_offset = 64 * longint'(random_between(0, 4095));
+    configure_picture(8 * random_between(40, 120), 8 * random_between(20, 60), 64 * random_between(40, 80));
+    configure_slots(8);
+    fabric.latency_min = 1;
+    fabric.latency_max = 80;
+    fabric.arready_percent = 80;
+    fabric.rvalid_percent = 80;
+    pred_ready_percent = 80;
+    send_random(2000, 7, 7, 60, 8, 400, 400);
+    wait_idle();
+  endtask
+
+  // Watchdog
+  initial begin
+    int limit;
+    limit = 400000;
+    void'($value$plusargs("watchdog=%d", limit));
+    repeat (limit) @(posedge clk);
+    fail($sformatf("watchdog after %0d cycles", limit));
+    finish_test();
+  end
+
+  initial begin
+    int seed;
+    initialise();
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "miss_stream": test_miss_stream();
+      "lone_cu": test_lone_cu();
+      "config": test_config();
+      "edges": test_edges();
+      "resets": test_resets();
+      "read_errors": test_read_errors();
+      "backpressure": test_backpressure();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle();
+    finish_test();
+  end
+
+endmodule
