@@ -17,11 +17,13 @@ export FLOW_SOURCE := flow
 export TMPDIR := /tmp
 
 OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
+PYTHON_EXE ?= python3
 
-# A stage reruns when the content of its inputs changes; a touched file alone leaves it be.
+# A stage reruns when the content of its inputs or its settings change; a touched file alone
+# leaves it be.
 define content_stamp
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
+	@{ md5sum $(filter-out FORCE,$^); echo "$(STAGE_SETTINGS)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -64,31 +66,37 @@ $(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.inputs
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
 	$(call check_log,$(FLOW_DIR)/floorplan.log)
 
-$(FLOW_DIR)/pdn.inputs: $(FLOW_DIR)/floorplan.odb flow/pdn.tcl FORCE
+$(FLOW_DIR)/pdn.inputs: $(FLOW_DIR)/floorplan.odb flow/platform.tcl flow/pdn.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.inputs
 	$(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/pdn.log
 
-$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/pdn.odb flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc FORCE
+export GPL_TIMING_DRIVEN ?= 1
+$(FLOW_DIR)/global_place.inputs: private STAGE_SETTINGS = GPL_TIMING_DRIVEN=$(GPL_TIMING_DRIVEN)
+$(FLOW_DIR)/global_place.inputs: $(FLOW_DIR)/pdn.odb flow/platform.tcl flow/global_place.tcl flow/scan_stitch.tcl constraints/func.sdc FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/global_place.odb: $(FLOW_DIR)/global_place.inputs
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/global_place.log
 	$(call check_log,$(FLOW_DIR)/global_place.log)
 
-$(FLOW_DIR)/place.inputs: $(FLOW_DIR)/global_place.odb flow/place.tcl FORCE
+$(FLOW_DIR)/place.inputs: $(FLOW_DIR)/global_place.odb flow/platform.tcl flow/place.tcl constraints/func.sdc scripts/layout_image.py FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
 	$(call check_log,$(FLOW_DIR)/place.log)
+	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/place_objects.txt $(FLOW_DIR)/place.png
 
 # checks
 check-floorplan: $(FLOW_DIR)/global_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
 
-ci-flow: check-floorplan
+# CI checks the constraints, macros, supplies and floorplan through global placement in its own
+# folder, placing for wire length alone: timing-driven placement takes 15 minutes there.
+ci-flow:
+	$(MAKE) check-floorplan FLOW_DIR=build/flow-ci GPL_TIMING_DRIVEN=0
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

@@ -59,9 +59,9 @@ The vector of the subblock in column ``i`` and row ``j`` of the CU is taken at i
    mvx = Clip3(-2^17, 2^17 - 1, Round((mv0x << 7) + dHorX * (4i + 2) + dVerX * (4j + 2), 7))
    mvy = Clip3(-2^17, 2^17 - 1, Round((mv0y << 7) + dHorY * (4i + 2) + dVerY * (4j + 2), 7))
 
-The intermediate sums need 33 bits. The chroma vector of the group in column ``g`` and row
-``h`` averages the clipped vectors of its top-left and bottom-right subblocks, and is in units
-of 1/32 chroma sample:
+The intermediate sums stay below 2^30 in magnitude, so 31 signed bits hold them. The chroma
+vector of the group in column ``g`` and row ``h`` averages the clipped vectors of its top-left
+and bottom-right subblocks, and is in units of 1/32 chroma sample:
 
 .. code-block:: text
 
@@ -80,7 +80,9 @@ subblocks, with ``x, y`` in 0 to 3:
    offset_x(x, y) = Clip3(-31, 31, Round(dx, 8))
    offset_y(x, y) = Clip3(-31, 31, Round(dy, 8))
 
-The bounds of plus and minus 31 are those of the H.266 reference decoders. Whether PROF is
+The bounds of plus and minus 31 are those of the H.266 reference decoders. Because the
+rounding is symmetric about zero, ``offset(3 - x, 3 - y) = -offset(x, y)``, so eight pairs
+determine the other eight. Whether PROF is
 applied, and the fallback vector of an over-spread affine model, are decided upstream, so the
 unit takes ``cmd_prof_l0`` and ``cmd_prof_l1`` and the CPMVs as they come.
 
@@ -468,9 +470,14 @@ From, to                       Type                    Rule
 
 Read issue to the receiving unit's input buffer takes at most four cycles: the macro read, the
 capture register of the align unit, its alignment stage and the input register of the
-interpolator. The interpolators therefore hold their credit high only while their input
-buffer has room for five more read cycles, which keeps them from overflowing without a
-ready signal through the macros.
+interpolator. The reader samples the credit one cycle before it enables the macros, so up to
+five read cycles can be in flight against one credit. The interpolators therefore compute
+their credit from the buffer's present occupancy and hold it high only while the buffer has
+room for five more read cycles. This keeps them from overflowing without a ready signal through
+the macros. Note that the buffer must be deep enough for the whole credit round trip as well,
+or the lanes starve while the credit travels. The chroma interpolator filters Cb before Cr,
+so its Cr row buffer holds eleven rows, because with eight a half-read block can fill it and
+hold the credit low for good.
 
 A luma read cycle carries the window rows ``2k`` and ``2k + 1``. ``row_parity[n]`` names the
 bank (P) that row ``n`` of the cycle comes from, which is the same for both rows where
@@ -483,6 +490,10 @@ position ``Clip3(0, limit, offset + i)`` of the concatenated words, word ``posit
 group ``(first_group + position / 6) mod 3``, sample ``position mod 6``. Chroma uses the same
 rule with pairs of three to a word. ``first`` and ``last`` mark the first and last read cycle
 of a descriptor.
+
+Where a window lies wholly right of the picture, ``offset`` is sent equal to ``limit``, which
+selects the same samples. The picture's width and height are even (H.266 makes them multiples
+of 8), so the chroma limits follow from the luma ones.
 
 The descriptor's ``x_int`` and ``y_int`` are ``xInt`` and ``yInt`` (``xIntC`` and ``yIntC`` for
 chroma). ``cu_last`` marks the last luma descriptor and the last chroma descriptor of a CU.

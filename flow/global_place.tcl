@@ -11,9 +11,14 @@ remove_buffers
 buffer_ports -inputs -outputs
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 
-global_placement -timing_driven -routability_driven -density 0.60
+# The CI run only checks constraints and floorplan, so it may place for wire length alone.
+set timing_driven [expr {$::env(GPL_TIMING_DRIVEN) ? "-timing_driven" : ""}]
+global_placement {*}$timing_driven -routability_driven -density 0.60
 
 source $::env(FLOW_SOURCE)/scan_stitch.tcl
+
+# new cells join the supplies
+global_connect
 
 # Every endpoint must be timed, and each constraint must have matched something.
 estimate_parasitics -placement

@@ -2,14 +2,23 @@
 source $::env(FLOW_SOURCE)/platform.tcl
 open_stage $flow_dir/global_place.odb
 
+# Scan enable is constant in the functional mode, and repair skips constant nets, so it is
+# freed while the repair builds the buffer tree for its SE pins.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+repair_timing -setup -setup_margin 10
 detailed_placement
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
   error "placement: $message"
 }
 estimate_parasitics -placement
+
+# new cells join the supplies
+global_connect
 
 # size and utilization
 set block [ord::get_db_block]

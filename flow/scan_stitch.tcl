@@ -1,7 +1,7 @@
 # Scan chains stitched by location
 # The scan flops are cut into sixteen vertical strips of equal count. Each chain climbs the west
 # half of its strip and comes down the east half, so that it starts and ends on the south edge
-# beside the scan pins. Chain n takes the n-th scan_in and scan_out pin from the west.
+# beside its scan pins.
 set block [ord::get_db_block]
 set chain_count 16
 set core [$block getCoreArea]
@@ -12,27 +12,25 @@ proc buffer_port {bterm} {
   global block core port_buffer
   set name [string map {[ _ ] _} [$bterm getName]]_buffer
   set buffer [odb::dbInst_create $block $port_buffer $name]
-  set inner [odb::dbNet_create $block ${name}_net]
   set outer [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $outer
+  set inner [odb::dbNet_create $block ${name}_net]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$outer getITerms] {
       $iterm connect $inner
     }
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $inner
   } else {
+    $bterm disconnect
     $bterm connect $inner
-    [$buffer findITerm A] connect $outer
-    [$buffer findITerm Y] connect $inner
   }
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm Y] connect $inner
   set pin [$bterm getBBox]
   set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
   set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
   set scan_enable [odb::dbNet_create $block scan_en]
@@ -54,17 +52,29 @@ foreach inst [$block getInsts] {
 set flops [lsort -integer -index 0 $flops]
 set flop_count [llength $flops]
 
-# scan pins from west to east
-foreach port {scan_in scan_out} {
-  set pins {}
-  for {set n 0} {$n < $chain_count} {incr n} {
-    set bterm [$block findBTerm "$port\[$n\]"]
-    lappend pins [list [[$bterm getBBox] xMin] $bterm]
+# scan pins
+# Chain n starts at scan_in[n] below the south end of its strip's west half and ends at
+# scan_out[n] below its east half. The pins move onto free M5 tracks there; test_mode and
+# scan_en keep the places that the pin placer gave them.
+set track_pitch [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+set track_offset [expr {round(0.012 * [$block getDbUnitsPerMicron])}]
+set taken {}
+foreach name {test_mode scan_en} {
+  set box [[$block findBTerm $name] getBBox]
+  lappend taken [expr {([$box xMin] - $track_offset) / $track_pitch}]
+}
+proc move_scan_pin {name x} {
+  global block track_pitch track_offset taken
+  set track [expr {($x - $track_offset) / $track_pitch}]
+  while {[lsearch $taken $track] >= 0 || [lsearch $taken [expr {$track - 1}]] >= 0 || [lsearch $taken [expr {$track + 1}]] >= 0} {
+    incr track 2
   }
-  set ordered($port) {}
-  foreach entry [lsort -integer -index 0 $pins] {
-    lappend ordered($port) [lindex $entry 1]
-  }
+  lappend taken $track
+  set box [[$block findBTerm $name] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  place_pin -pin_name $name -layer M5 -force_to_die_boundary \
+    -location [list [expr {($track_offset + $track * $track_pitch) / double($dbu)}] 0] \
+    -pin_size [list [expr {[$box dx] / double($dbu)}] [expr {[$box dy] / double($dbu)}]]
 }
 
 set lengths {}
@@ -76,8 +86,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set up [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]]
   set down [lsort -integer -decreasing -index 1 [lrange $strip $half end]]
 
+  # pins under the strip
+  move_scan_pin "scan_in\[$chain\]" [lindex [lindex $up 0] 0]
+  move_scan_pin "scan_out\[$chain\]" [lindex [lindex $down end] 0]
+
   # chain input
-  set scan_in [lindex $ordered(scan_in) $chain]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block [$scan_in getName]]
@@ -97,7 +111,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 
   # chain output: the port leaves its tie and joins the last flop's output net
-  set scan_out [lindex $ordered(scan_out) $chain]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set old_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $net

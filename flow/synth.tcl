@@ -17,7 +17,7 @@ foreach vt {LVT RVT SLVT} {
 read_liberty -lib -overwrite $sram_lib
 
 # design
-read_slang -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy \
+read_slang -j 1 -D SYNTHESIS --compat=vcs --ignore-assertions --keep-hierarchy \
   --top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
 hierarchy -check -top $::env(DESIGN_TOP)
 
@@ -90,18 +90,25 @@ set planned {
   {top affine_mc 2000}
 }
 set report [open $out/synth_cells.txt w]
-puts $report [format "%-12s %8s %10s %8s %7s" unit cells area_um2 planned ratio]
+puts $report [format "%-12s %8s %8s %10s %8s %7s" unit cells flops area_um2 planned ratio]
 set total_cells 0
+set total_flops 0
 set total_planned 0
 foreach row $planned {
   lassign $row unit patterns plan
   set cells 0
+  set flops 0
   set area 0.0
   dict for {name figures} $modules {
     foreach pattern $patterns {
       if {[string match "\\\\$pattern" $name]} {
         incr cells [expr {[dict get $figures num_cells] - [dict get $figures num_submodules]}]
         set area [expr {$area + [dict get $figures area]}]
+        dict for {type count} [dict get $figures num_cells_by_type] {
+          if {[string match DFF* $type]} {
+            incr flops $count
+          }
+        }
       }
     }
   }
@@ -114,10 +121,11 @@ foreach row $planned {
     }
   }
   incr total_cells $cells
+  incr total_flops $flops
   incr total_planned $plan
-  puts $report [format "%-12s %8d %10.1f %8d %7.2f" $unit $cells $area $plan [expr {double($cells) / $plan}]]
+  puts $report [format "%-12s %8d %8d %10.1f %8d %7.2f" $unit $cells $flops $area $plan [expr {double($cells) / $plan}]]
 }
-puts $report [format "%-12s %8d %10s %8d %7.2f" total $total_cells "" $total_planned [expr {double($total_cells) / $total_planned}]]
+puts $report [format "%-12s %8d %8d %10s %8d %7.2f" total $total_cells $total_flops "" $total_planned [expr {double($total_cells) / $total_planned}]]
 close $report
 
 # flat netlist

@@ -477,6 +477,8 @@ module affine_mc
   );
 
   // luma path
+  localparam int LUMA_H_LANES = 8;
+
   logic luma_rows_valid;
   luma_rows_t luma_rows;
   logic luma_block_valid;
@@ -496,7 +498,12 @@ module affine_mc
     .rows(luma_rows)
   );
 
-  luma_interp u_luma_interp (
+  // Eight lanes give five cycles per subblock, bound by the five read cycles. Six would sit
+  // exactly on the six-cycle goal with no room for a single lost cycle, and seven are larger
+  // than eight.
+  luma_interp #(
+    .LUMA_H_LANES(LUMA_H_LANES)
+  ) u_luma_interp (
     .clk(luma_interp_clk),
     .rst_n(core_reset_n),
     .rows_valid(luma_rows_valid),

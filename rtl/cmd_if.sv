@@ -1,4 +1,4 @@
-// Two command registers used in turn, so that cmd_ready comes from a flop
+// Command register with one skid entry, so that cmd_ready comes from a flop
 module cmd_if
   import affine_mc_pkg::*;
 (
@@ -15,48 +15,43 @@ module cmd_if
 
   logic room;
   logic accept;
-  logic pop;
-  logic [1:0] held;
-  logic [1:0] held_next;
-  logic write_index;
-  logic read_index;
-  command_t entry [2];
+  logic out_load;
+  command_t skid_command;
 
+  // handshakes
+  // The skid entry is full exactly when room is low, so room is the only state flop besides out_valid.
   assign cmd_ready = room & ~command_hold;
   assign accept = cmd_valid & cmd_ready;
-  assign pop = out_valid & out_ready;
-  assign held_next = held + 2'(accept) - 2'(pop);
+  assign out_load = ~out_valid | out_ready;
 
-  // occupancy, with room and out_valid kept as flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      held <= 2'd0;
-      room <= 1'b1;
       out_valid <= 1'b0;
-      write_index <= 1'b0;
-      read_index <= 1'b0;
+      room <= 1'b1;
     end else begin
-      held <= held_next;
-      room <= held_next != 2'd2;
-      out_valid <= held_next != 2'd0;
-      if (accept) begin
-        write_index <= ~write_index;
-      end
-      if (pop) begin
-        read_index <= ~read_index;
+      if (out_load) begin
+        out_valid <= accept | ~room;
+        room <= 1'b1;
+      end else if (accept) begin
+        room <= 1'b0;
       end
     end
   end
 
-  // command registers
+  // command register
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (accept && write_index == i[0]) begin
-        entry[i] <= cmd_in;
-      end
+    if (out_load & ~room) begin
+      out_command <= skid_command;
+    end else if (out_load & accept) begin
+      out_command <= cmd_in;
     end
   end
 
-  assign out_command = entry[read_index];
+  // skid entry
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      skid_command <= cmd_in;
+    end
+  end
 
 endmodule

@@ -2,7 +2,7 @@
 //
 // Turns the six luma macro words of a read cycle into the two nine-sample window rows. The
 // first stage registers the words beside the macros and decodes, for each window sample, the
-// group and sample position that it comes from; the second stage picks the samples out of the
+// group and sample position that it comes from. The second stage picks the samples out of the
 // bank of each row. Clamping the position to the picture repeats the edge sample where the
 // window leaves the picture.
 module luma_align
@@ -64,7 +64,12 @@ module luma_align
   logic capture_last;
   luma_tag_t capture_tag;
   logic [WINDOW-1:0][SOURCES-1:0] capture_source;
+  logic [5:0][WORD_BITS-1:0] word;
   logic [5:0][WORD_BITS-1:0] capture_word;
+
+  for (genvar m = 0; m < 6; m++) begin : g_word
+    assign word[m] = read_data[m][WORD_BITS-1:0];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -81,24 +86,22 @@ module luma_align
     capture_last <= read.last;
     capture_tag <= read.tag;
     capture_source <= source;
-    for (int m = 0; m < 6; m++) begin
-      capture_word[m] <= read_data[m][WORD_BITS-1:0];
-    end
+    capture_word <= word;
   end
 
   // align stage
   logic [1:0][WINDOW-1:0][SAMPLE_BITS-1:0] aligned;
 
   always_comb begin
-    logic [SOURCES-1:0][SAMPLE_BITS-1:0] bank;
+    logic [SOURCES*SAMPLE_BITS-1:0] bank;
     for (int n = 0; n < 2; n++) begin
       for (int g = 0; g < GROUPS; g++) begin
-        bank[WORD_SAMPLES*g +: WORD_SAMPLES] = capture_word[GROUPS * capture_row_parity[n] + g];
+        bank[g * WORD_BITS +: WORD_BITS] = capture_word[GROUPS * capture_row_parity[n] + g];
       end
       for (int i = 0; i < WINDOW; i++) begin
         aligned[n][i] = '0;
         for (int m = 0; m < SOURCES; m++) begin
-          aligned[n][i] |= bank[m] & {SAMPLE_BITS{capture_source[i][m]}};
+          aligned[n][i] |= bank[m * SAMPLE_BITS +: SAMPLE_BITS] & {SAMPLE_BITS{capture_source[i][m]}};
         end
       end
     end

@@ -2,7 +2,7 @@
 module luma_compressor #(
   parameter int ROWS = 3,
   parameter int WIDTH = 8,
-  parameter logic [ROWS-1:0][WIDTH-1:0] PRESENT = '1
+  parameter logic [ROWS*WIDTH-1:0] PRESENT = '1
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] operand,
   output logic [WIDTH-1:0] sum,
@@ -26,7 +26,7 @@ module luma_compressor #(
     for (int c = 0; c < WIDTH; c++) begin
       height = 0;
       for (int r = 0; r < ROWS; r++) begin
-        height += int'(PRESENT[r][c]);
+        height += int'(PRESENT[r * WIDTH + c]);
       end
       if (height > tallest) begin
         tallest = height;
@@ -64,7 +64,7 @@ module luma_compressor #(
     for (int c = 0; c < WIDTH; c++) begin
       height[c] = 0;
       for (int r = 0; r < ROWS; r++) begin
-        if (PRESENT[r][c]) begin
+        if (PRESENT[r * WIDTH + c]) begin
           column[c][height[c]] = operand[r][c];
           height[c]++;
         end

@@ -16,37 +16,39 @@ module luma_filter #(
   localparam int PRODUCT_ROWS = TAPS * MAGNITUDE_BITS;
   localparam int ROWS = PRODUCT_ROWS + 1;
 
-  typedef logic signed [7:0] coefficient_row_t [TAPS];
-
-  // fL of H.266 for affine subblocks, tap 0 first
-  localparam coefficient_row_t COEFFICIENT [FRACTIONS] = '{
-    '{0, 0, 64, 0, 0, 0},
-    '{1, -3, 63, 4, -2, 1},
-    '{1, -5, 62, 8, -3, 1},
-    '{2, -8, 60, 13, -4, 1},
-    '{3, -10, 58, 17, -5, 1},
-    '{3, -11, 52, 26, -8, 2},
-    '{2, -9, 47, 31, -10, 3},
-    '{3, -11, 45, 34, -10, 3},
-    '{3, -11, 40, 40, -11, 3},
-    '{3, -10, 34, 45, -11, 3},
-    '{3, -10, 31, 47, -9, 2},
-    '{2, -8, 26, 52, -11, 3},
-    '{1, -5, 17, 58, -10, 3},
-    '{1, -4, 13, 60, -8, 2},
-    '{1, -3, 8, 62, -5, 1},
-    '{1, -2, 4, 63, -3, 1}
-  };
+  // fL of H.266 for affine subblocks, tap 0 leftmost
+  function automatic logic signed [7:0] coefficient(input int fraction_value, input int k);
+    logic [TAPS*8-1:0] row;
+    case (fraction_value)
+      0: row = {8'd0, 8'd0, 8'd64, 8'd0, 8'd0, 8'd0};
+      1: row = {8'd1, -8'd3, 8'd63, 8'd4, -8'd2, 8'd1};
+      2: row = {8'd1, -8'd5, 8'd62, 8'd8, -8'd3, 8'd1};
+      3: row = {8'd2, -8'd8, 8'd60, 8'd13, -8'd4, 8'd1};
+      4: row = {8'd3, -8'd10, 8'd58, 8'd17, -8'd5, 8'd1};
+      5: row = {8'd3, -8'd11, 8'd52, 8'd26, -8'd8, 8'd2};
+      6: row = {8'd2, -8'd9, 8'd47, 8'd31, -8'd10, 8'd3};
+      7: row = {8'd3, -8'd11, 8'd45, 8'd34, -8'd10, 8'd3};
+      8: row = {8'd3, -8'd11, 8'd40, 8'd40, -8'd11, 8'd3};
+      9: row = {8'd3, -8'd10, 8'd34, 8'd45, -8'd11, 8'd3};
+      10: row = {8'd3, -8'd10, 8'd31, 8'd47, -8'd9, 8'd2};
+      11: row = {8'd2, -8'd8, 8'd26, 8'd52, -8'd11, 8'd3};
+      12: row = {8'd1, -8'd5, 8'd17, 8'd58, -8'd10, 8'd3};
+      13: row = {8'd1, -8'd4, 8'd13, 8'd60, -8'd8, 8'd2};
+      14: row = {8'd1, -8'd3, 8'd8, 8'd62, -8'd5, 8'd1};
+      default: row = {8'd1, -8'd2, 8'd4, 8'd63, -8'd3, 8'd1};
+    endcase
+    return row[8 * (TAPS - 1 - k) +: 8];
+  endfunction
 
   // Taps 1 and 4 are never positive. Their magnitudes multiply the inverted inputs,
   // -c * x = c * ~x - c * (2^INPUT_BITS - 1), so every partial product is positive and the
-  // per-fraction constant CORRECTION restores the difference together with BIAS.
+  // per-fraction constant in CORRECTION restores the difference together with BIAS.
   function automatic logic [TAPS-1:0] negative_taps();
     logic [TAPS-1:0] negative;
     negative = '0;
     for (int f = 0; f < FRACTIONS; f++) begin
       for (int k = 0; k < TAPS; k++) begin
-        if (COEFFICIENT[f][k] < 0) begin
+        if (coefficient(f, k) < 0) begin
           negative[k] = 1'b1;
         end
       end
@@ -56,75 +58,83 @@ module luma_filter #(
 
   localparam logic [TAPS-1:0] NEGATIVE = negative_taps();
 
-  function automatic logic [FRACTIONS-1:0][TAPS-1:0][MAGNITUDE_BITS-1:0] magnitude_table();
-    logic [FRACTIONS-1:0][TAPS-1:0][MAGNITUDE_BITS-1:0] table_value;
+  // Tables are flat vectors, fraction-major, so that every simulator takes them as parameters.
+  function automatic logic [FRACTIONS*TAPS*MAGNITUDE_BITS-1:0] magnitude_table();
+    logic [FRACTIONS*TAPS*MAGNITUDE_BITS-1:0] table_value;
     for (int f = 0; f < FRACTIONS; f++) begin
       for (int k = 0; k < TAPS; k++) begin
-        table_value[f][k] = MAGNITUDE_BITS'(NEGATIVE[k] ? -COEFFICIENT[f][k] : COEFFICIENT[f][k]);
+        table_value[(f * TAPS + k) * MAGNITUDE_BITS +: MAGNITUDE_BITS] =
+          MAGNITUDE_BITS'(NEGATIVE[k] ? -coefficient(f, k) : coefficient(f, k));
       end
     end
     return table_value;
   endfunction
 
-  localparam logic [FRACTIONS-1:0][TAPS-1:0][MAGNITUDE_BITS-1:0] MAGNITUDE = magnitude_table();
+  localparam logic [FRACTIONS*TAPS*MAGNITUDE_BITS-1:0] MAGNITUDE = magnitude_table();
 
-  function automatic logic [FRACTIONS-1:0][RESULT_BITS-1:0] correction_table();
-    logic [FRACTIONS-1:0][RESULT_BITS-1:0] table_value;
+  function automatic logic [FRACTIONS*RESULT_BITS-1:0] correction_table();
+    logic [FRACTIONS*RESULT_BITS-1:0] table_value;
     longint correction;
     for (int f = 0; f < FRACTIONS; f++) begin
       correction = longint'(BIAS);
       for (int k = 0; k < TAPS; k++) begin
         if (NEGATIVE[k]) begin
-          correction -= longint'(MAGNITUDE[f][k]) * ((longint'(1) << INPUT_BITS) - 1);
+          correction -= longint'(MAGNITUDE[(f * TAPS + k) * MAGNITUDE_BITS +: MAGNITUDE_BITS]) * ((longint'(1) << INPUT_BITS) - 1);
         end
       end
-      table_value[f] = RESULT_BITS'(correction);
+      table_value[f * RESULT_BITS +: RESULT_BITS] = correction[RESULT_BITS-1:0];
     end
     return table_value;
   endfunction
 
-  localparam logic [FRACTIONS-1:0][RESULT_BITS-1:0] CORRECTION = correction_table();
+  localparam logic [FRACTIONS*RESULT_BITS-1:0] CORRECTION = correction_table();
 
   // Rows whose coefficient bit is zero for every fraction are left out of the adder tree.
-  function automatic logic [ROWS-1:0][RESULT_BITS-1:0] present_bits();
-    logic [ROWS-1:0][RESULT_BITS-1:0] present;
+  function automatic logic [ROWS*RESULT_BITS-1:0] present_bits();
+    logic [ROWS*RESULT_BITS-1:0] present;
+    logic [RESULT_BITS-1:0] inputs;
     logic used;
     present = '0;
+    inputs = '0;
+    inputs[INPUT_BITS-1:0] = '1;
     for (int k = 0; k < TAPS; k++) begin
       for (int b = 0; b < MAGNITUDE_BITS; b++) begin
         used = 1'b0;
         for (int f = 0; f < FRACTIONS; f++) begin
-          used |= MAGNITUDE[f][k][b];
+          used |= MAGNITUDE[(f * TAPS + k) * MAGNITUDE_BITS + b];
         end
         if (used) begin
-          present[k * MAGNITUDE_BITS + b] = RESULT_BITS'({INPUT_BITS{1'b1}}) << b;
+          present[(k * MAGNITUDE_BITS + b) * RESULT_BITS +: RESULT_BITS] = inputs << b;
         end
       end
     end
     for (int f = 0; f < FRACTIONS; f++) begin
-      present[PRODUCT_ROWS] |= CORRECTION[f];
+      present[PRODUCT_ROWS * RESULT_BITS +: RESULT_BITS] |= CORRECTION[f * RESULT_BITS +: RESULT_BITS];
     end
     return present;
   endfunction
 
-  localparam logic [ROWS-1:0][RESULT_BITS-1:0] PRESENT = present_bits();
+  localparam logic [ROWS*RESULT_BITS-1:0] PRESENT = present_bits();
 
   // coefficient lookup
-  logic [TAPS-1:0][MAGNITUDE_BITS-1:0] magnitude;
+  logic [TAPS*MAGNITUDE_BITS-1:0] magnitude;
   logic [RESULT_BITS-1:0] correction;
 
-  assign magnitude = MAGNITUDE[fraction];
-  assign correction = CORRECTION[fraction];
+  assign magnitude = MAGNITUDE[fraction * TAPS * MAGNITUDE_BITS +: TAPS * MAGNITUDE_BITS];
+  assign correction = CORRECTION[fraction * RESULT_BITS +: RESULT_BITS];
 
   // partial products
   logic [ROWS-1:0][RESULT_BITS-1:0] row;
 
   always_comb begin
     logic [INPUT_BITS-1:0] multiplicand;
+    logic [RESULT_BITS-1:0] product;
     for (int k = 0; k < TAPS; k++) begin
       multiplicand = NEGATIVE[k] ? ~tap[k] : tap[k];
       for (int b = 0; b < MAGNITUDE_BITS; b++) begin
-        row[k * MAGNITUDE_BITS + b] = RESULT_BITS'(multiplicand & {INPUT_BITS{magnitude[k][b]}}) << b;
+        product = '0;
+        product[INPUT_BITS-1:0] = multiplicand & {INPUT_BITS{magnitude[k * MAGNITUDE_BITS + b]}};
+        row[k * MAGNITUDE_BITS + b] = product << b;
       end
     end
     row[PRODUCT_ROWS] = correction;

@@ -2,10 +2,10 @@
 //
 // Window rows wait in an input buffer of eight read cycles. The horizontal lanes take the 36
 // outputs of each subblock (nine window rows of four) as one stream across subblock boundaries
-// and write them into one half of a double 9x4 buffer; the four vertical lanes then make one
-// output row per cycle from a half as soon as the six rows it needs are there. The PROF border
-// samples are taken from the window rows as they pass the lanes, and the finished block waits in
-// the output register until it is taken.
+// and write them into one half of a double 9x4 buffer. The four vertical lanes make one output
+// row per cycle from a half as soon as the six rows it needs are there. The PROF border samples
+// are picked from the window rows as they pass, and the finished block waits in the output
+// register until it is taken.
 module luma_interp
   import affine_mc_pkg::*;
 #(
@@ -79,62 +79,48 @@ module luma_interp
   localparam int SLOTS = slot_count();
 
   // lane-to-entry tables
-  function automatic logic [POSITIONS-1:0][ITEMS-1:0] current_masks();
-    logic [POSITIONS-1:0][ITEMS-1:0] mask;
-    mask = '0;
+  // Tables are flat vectors, position-major, so that every simulator takes them as parameters.
+  function automatic logic [POSITIONS*ITEMS-1:0] item_masks(input bit next);
+    logic [POSITIONS*ITEMS-1:0] mask;
+    int first;
     for (int u = 0; u < POSITIONS; u++) begin
+      first = next ? u * STEP - ITEMS : u * STEP;
       for (int e = 0; e < ITEMS; e++) begin
-        mask[u][e] = e >= u * STEP && e < u * STEP + LANES;
+        mask[u * ITEMS + e] = e >= first && e < first + LANES;
       end
     end
     return mask;
   endfunction
 
-  function automatic logic [POSITIONS-1:0][ITEMS-1:0] next_masks();
-    logic [POSITIONS-1:0][ITEMS-1:0] mask;
-    mask = '0;
+  function automatic logic [POSITIONS*6-1:0] item_ends(input bit next);
+    logic [POSITIONS*6-1:0] item_end;
+    int last;
     for (int u = 0; u < POSITIONS; u++) begin
-      for (int e = 0; e < ITEMS; e++) begin
-        mask[u][e] = e < u * STEP + LANES - ITEMS;
-      end
-    end
-    return mask;
-  endfunction
-
-  function automatic logic [POSITIONS-1:0][5:0] current_ends();
-    logic [POSITIONS-1:0][5:0] item_end;
-    for (int u = 0; u < POSITIONS; u++) begin
-      item_end[u] = 6'(u * STEP + LANES < ITEMS ? u * STEP + LANES : ITEMS);
-    end
-    return item_end;
-  endfunction
-
-  function automatic logic [POSITIONS-1:0][5:0] next_ends();
-    logic [POSITIONS-1:0][5:0] item_end;
-    for (int u = 0; u < POSITIONS; u++) begin
-      item_end[u] = 6'(u * STEP + LANES > ITEMS ? u * STEP + LANES - ITEMS : 0);
+      last = next ? u * STEP + LANES - ITEMS : u * STEP + LANES;
+      item_end[u * 6 +: 6] = 6'(last < 0 ? 0 : (last > ITEMS ? ITEMS : last));
     end
     return item_end;
   endfunction
 
   // Entry e takes lane (e + rotation) mod LANES, the lane that computed its item.
-  function automatic logic [POSITIONS-1:0][3:0] rotations(input int shift);
-    logic [POSITIONS-1:0][3:0] rotation;
+  function automatic logic [POSITIONS*4-1:0] rotations(input bit next);
+    logic [POSITIONS*4-1:0] rotation;
+    int first;
     for (int u = 0; u < POSITIONS; u++) begin
-      rotation[u] = 4'(((shift - u * STEP) % LANES + LANES) % LANES);
+      first = next ? u * STEP - ITEMS : u * STEP;
+      rotation[u * 4 +: 4] = 4'(((LANES - first % LANES) % LANES + LANES) % LANES);
     end
     return rotation;
   endfunction
 
-  localparam logic [POSITIONS-1:0][ITEMS-1:0] CURRENT_MASK = current_masks();
-  localparam logic [POSITIONS-1:0][ITEMS-1:0] NEXT_MASK = next_masks();
-  localparam logic [POSITIONS-1:0][5:0] CURRENT_END = current_ends();
-  localparam logic [POSITIONS-1:0][5:0] NEXT_END = next_ends();
-  localparam logic [POSITIONS-1:0][3:0] CURRENT_ROTATION = rotations(0);
-  localparam logic [POSITIONS-1:0][3:0] NEXT_ROTATION = rotations(ITEMS);
+  localparam logic [POSITIONS*ITEMS-1:0] CURRENT_MASK = item_masks(1'b0);
+  localparam logic [POSITIONS*ITEMS-1:0] NEXT_MASK = item_masks(1'b1);
+  localparam logic [POSITIONS*6-1:0] CURRENT_END = item_ends(1'b0);
+  localparam logic [POSITIONS*6-1:0] NEXT_END = item_ends(1'b1);
+  localparam logic [POSITIONS*4-1:0] CURRENT_ROTATION = rotations(1'b0);
+  localparam logic [POSITIONS*4-1:0] NEXT_ROTATION = rotations(1'b1);
 
   // input buffer
-  // Both pointers are one-hot, so the read ports are AND-OR gates.
   logic [ENTRIES-1:0][1:0][WINDOW-1:0][SAMPLE_BITS-1:0] entry;
   logic [ENTRIES-1:0] write_select;
   logic [ENTRIES-1:0] read_select;
@@ -339,6 +325,7 @@ module luma_interp
   logic [POSITION_BITS-1:0] select_position;
   logic [SLOTS-1:0][WINDOW-1:0][SAMPLE_BITS-1:0] select_sample;
   logic [LANES-1:0][3:0] select_fraction;
+  logic [3:0] select_phase;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -354,13 +341,11 @@ module luma_interp
     select_position <= position;
     select_sample <= slot_sample;
     select_fraction <= lane_fraction;
+    select_phase <= 4'b0001 << phase;
   end
 
   // lane operands
-  logic [1:0] select_phase;
   logic [LANES-1:0][TAPS-1:0][SAMPLE_BITS-1:0] operand;
-
-  assign select_phase = 2'(select_position * STEP);
 
   always_comb begin
     int slot;
@@ -370,9 +355,9 @@ module luma_interp
       for (int phase_value = 0; phase_value < 4; phase_value++) begin
         slot = (phase_value + j) / 4;
         column = (phase_value + j) % 4;
-        if (select_phase == 2'(phase_value) && slot < SLOTS) begin
+        if (slot < SLOTS) begin
           for (int k = 0; k < TAPS; k++) begin
-            operand[j][k] = select_sample[slot][column + k];
+            operand[j][k] |= select_sample[slot][column + k] & {SAMPLE_BITS{select_phase[phase_value]}};
           end
         end
       end
@@ -440,14 +425,14 @@ module luma_interp
     for (int b = 0; b < 2; b++) begin
       if (product_valid && product_half == 1'(b)) begin
         write_half[b] = 1'b1;
-        write_mask[b] = CURRENT_MASK[product_position];
-        write_end[b] = CURRENT_END[product_position];
-        rotation = CURRENT_ROTATION[product_position];
+        write_mask[b] = CURRENT_MASK[product_position * ITEMS +: ITEMS];
+        write_end[b] = CURRENT_END[product_position * 6 +: 6];
+        rotation = CURRENT_ROTATION[product_position * 4 +: 4];
       end else begin
         write_half[b] = product_valid && product_next;
-        write_mask[b] = product_valid && product_next ? NEXT_MASK[product_position] : '0;
-        write_end[b] = NEXT_END[product_position];
-        rotation = NEXT_ROTATION[product_position];
+        write_mask[b] = product_valid && product_next ? NEXT_MASK[product_position * ITEMS +: ITEMS] : '0;
+        write_end[b] = NEXT_END[product_position * 6 +: 6];
+        rotation = NEXT_ROTATION[product_position * 4 +: 4];
       end
       for (int t = 0; t < LANES; t++) begin
         rotated[b][t] = result[(t + int'(rotation)) % LANES];

@@ -1,4 +1,4 @@
-// Chroma read scheduler: seven macro read cycles per descriptor, one window row per cycle.
+// The chroma read scheduler gives each descriptor seven macro read cycles of one window row.
 // The queue head starts once all its tiles are valid and the interpolator grants a credit, and
 // moves into the current register for its remaining cycles. Each of the three macros reads the
 // pair word of its group from the tile column and row that the word falls in. The read

@@ -1,8 +1,8 @@
-// Reference fetch: window and keys, tag lookup and allocation, descriptor queues, read issue.
-// A descriptor's clamped window gives up to four tile keys in its first cycle, which are looked
-// up against the tags in the next; a missing key takes one tile per cycle and queues its fill.
-// Once every key hits, the descriptor enters the luma or chroma queue, whose head starts its
-// macro reads when all its tiles are valid. The fill engine reads missing tiles over AXI.
+// Reference fetch finds the tiles of each descriptor's window in the tile cache and issues its
+// macro reads. The clamped window gives up to four tile keys in the descriptor's first cycle, and
+// they are looked up against the tags in the next, where a missing key takes one tile per cycle
+// and queues its fill. Once every key hits, the descriptor enters the luma or chroma queue, whose
+// head starts its reads when all its tiles are valid.
 module ref_fetch
   import affine_mc_pkg::*;
 (
@@ -71,7 +71,8 @@ module ref_fetch
     logic signed [4:0] y_position;
   } probe_t;
 
-  // queue entries; slot k holds the tile of key k (bit 0 right column, bit 1 bottom row)
+  // queue entries
+  // Slot k holds the tile of key k, whose bit 0 selects the right column and bit 1 the bottom row.
   typedef struct packed {
     logic [3:0][3:0] slot;
     logic signed [5:0] x_position;

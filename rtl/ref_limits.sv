@@ -39,7 +39,7 @@ module ref_limits (
     last_row <= luma_y_last[12:4];
   end
 
-  // samples left of the picture edge in the last tile
+  // edge remainders
   // With the even sizes of 4:2:0 video the chroma edge falls in the same tile column and row as
   // the luma edge, so the chroma remainders are the luma ones halved.
   always_ff @(posedge clk) begin

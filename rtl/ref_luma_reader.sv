@@ -1,4 +1,4 @@
-// Luma read scheduler: five macro read cycles per descriptor, two window rows per cycle.
+// The luma read scheduler gives each descriptor five macro read cycles of two window rows.
 // The queue head starts once all its tiles are valid and the interpolator grants a credit, and
 // moves into the current register for its remaining cycles. Each row goes to the parity bank of
 // its clamped picture row, and each word group reads the tile column its word falls in. The read

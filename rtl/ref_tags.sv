@@ -83,15 +83,22 @@ module ref_tags (
 
   // slot of each key
   // Allocation never gives one key two tags, so each match vector is one-hot or zero.
-  always_comb begin
-    for (int k = 0; k < 4; k++) begin
-      key_slot[k] = '0;
+  for (genvar k = 0; k < 4; k++) begin : g_key
+    logic [TILES-1:0] key_match;
+    logic [3:0] slot;
+
+    assign key_match = match[k];
+
+    always_comb begin
+      slot = '0;
       for (int i = 0; i < TILES; i++) begin
-        if (match[k][i]) begin
-          key_slot[k] = key_slot[k] | 4'(i);
+        if (key_match[i]) begin
+          slot = slot | 4'(i);
         end
       end
     end
+
+    assign key_slot[k] = slot;
   end
 
   // oldest eligible tile
@@ -99,16 +106,16 @@ module ref_tags (
     for (int i = 0; i < TILES; i++) begin
       eligible[i] = !pending[i] && (pins[i] == '0) && !touched[i];
     end
-    for (int i = 0; i < TILES; i++) begin
-      logic older_eligible;
-      older_eligible = 1'b0;
-      for (int j = 0; j < TILES; j++) begin
-        if (j != i) begin
-          older_eligible = older_eligible || (eligible[j] && older[j][i]);
-        end
-      end
-      victim[i] = eligible[i] && !older_eligible;
+  end
+
+  for (genvar i = 0; i < TILES; i++) begin : g_victim
+    logic [TILES-1:0] ahead;
+
+    for (genvar j = 0; j < TILES; j++) begin : g_ahead
+      assign ahead[j] = eligible[j] && older[j][i];
     end
+
+    assign victim[i] = eligible[i] && (ahead == '0);
   end
 
   // allocation
@@ -177,28 +184,28 @@ module ref_tags (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < TILES; i++) begin
-      for (int j = i + 1; j < TILES; j++) begin
-        if (!rst_n) begin
-          order[pair(i, j)] <= 1'b1;
-        end else if (take_tile && victim[i]) begin
-          order[pair(i, j)] <= 1'b0;
-        end else if (take_tile && victim[j]) begin
-          order[pair(i, j)] <= 1'b1;
+      for (int j = 0; j < TILES; j++) begin
+        if (j > i) begin
+          if (!rst_n) begin
+            order[pair(i, j)] <= 1'b1;
+          end else if (take_tile && victim[i]) begin
+            order[pair(i, j)] <= 1'b0;
+          end else if (take_tile && victim[j]) begin
+            order[pair(i, j)] <= 1'b1;
+          end
         end
       end
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < TILES; i++) begin
-      for (int j = 0; j < TILES; j++) begin
-        if (i < j) begin
-          older[i][j] = order[pair(i, j)];
-        end else if (i > j) begin
-          older[i][j] = !order[pair(j, i)];
-        end else begin
-          older[i][j] = 1'b0;
-        end
+  for (genvar i = 0; i < TILES; i++) begin : g_older
+    for (genvar j = 0; j < TILES; j++) begin : g_pair
+      if (i < j) begin : g_after
+        assign older[i][j] = order[pair(i, j)];
+      end else if (i > j) begin : g_before
+        assign older[i][j] = !order[pair(j, i)];
+      end else begin : g_same
+        assign older[i][j] = 1'b0;
       end
     end
   end

@@ -1,4 +1,4 @@
-// Quotient by 18 of value + offset / 7282 through a constant reciprocal multiply
+// Tile column of a position by a constant reciprocal multiply
 module ref_tile_divider #(
   parameter int QUOTIENT_BITS = 9
 ) (

@@ -25,7 +25,7 @@ set core_y1 [$core yMax]
 set synthesized_area 0.0
 set statistics [open $flow_dir/synth_stat.txt]
 foreach line [split [read $statistics] "\n"] {
-  if {[regexp {^\s+(\d+)\s+[\d.]+\s+(\S+_ASAP7_75t_\S+)$} $line -> count name]} {
+  if {[regexp {^\s+(\d+)\s+\S+\s+(\S+_ASAP7_75t_\S+)$} $line -> count name]} {
     set master [[ord::get_db] findMaster $name]
     set synthesized_area [expr {$synthesized_area + $count * double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
@@ -187,16 +187,34 @@ foreach bterm [$block getBTerms] {
 result pin_sides $passed [expr {$passed ? "$checked pins" : $detail}]
 
 # scan chains
-# Each chain is traced from its scan_in pin through SI pins, and buffers the repair put on the
-# way, to its scan_out pin.
-proc next_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+# Each chain is traced from its scan_in pin to its scan_out pin. Between two scan flops, and at
+# both ends, the repair may have put buffers, which the trace passes through.
+proc next_stage {net scan_out} {
+  set queue [list $net]
+  set visited {}
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    if {$net eq "NULL" || [dict exists $visited [$net getId]]} {
+      continue
+    }
+    dict set visited [$net getId] 1
+    if {$scan_out in [$net getBTerms]} {
+      return end
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      }
     }
   }
-  return $loads
+  return ""
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
@@ -210,33 +228,21 @@ set detail ""
 set seen [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
   set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
   set length 0
   set last ""
-  set ended 0
-  while {$net ne "NULL"} {
-    if {[$block findBTerm "scan_out\[$chain\]"] in [$net getBTerms] && $length > 0} {
-      set ended 1
+  while {1} {
+    set next [next_stage $net $scan_out]
+    if {$next eq "" || $next eq "end"} {
       break
     }
-    set next "NULL"
-    foreach iterm [next_loads $net] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [[$inst findITerm QN] getNet]
-        incr length
-        set last [$inst getName]
-        dict incr seen [$inst getName]
-        break
-      }
-      if {[string match BUF* $master]} {
-        set next [[$inst findITerm Y] getNet]
-      }
-    }
-    set net $next
+    incr length
+    set last [$next getName]
+    dict incr seen $last
+    set net [[$next findITerm QN] getNet]
   }
-  if {!$ended} {
+  if {$next ne "end" || $length == 0} {
     set passed 0
     append detail "chain $chain broken after $length flops; "
   }

@@ -17,6 +17,7 @@ layout = pya.Layout()
 layout.dbu = 0.001
 cell = layout.create_cell("placement")
 layers = {}
+sums = {}
 for line in open(objects_file):
     kind, name, *box = line.split()
     group = kind if kind in ("macro", "blockage", "pin", "outline") else name
@@ -24,11 +25,27 @@ for line in open(objects_file):
         group = "top"
     if group not in layers:
         layers[group] = layout.layer(len(layers) + 1, 0, group)
-    cell.shapes(layers[group]).insert(pya.Box(*[int(value) for value in box]))
+    box = pya.Box(*[int(value) for value in box])
+    cell.shapes(layers[group]).insert(box)
+    if kind == "cell" and group != "top":
+        x, y, count = sums.get(group, (0, 0, 0))
+        sums[group] = (x + box.center().x, y + box.center().y, count + 1)
+
+# Each unit is labelled at the centre of its cells.
+labels = layout.layer(100, 0, "labels")
+for group, (x, y, count) in sums.items():
+    text = pya.Text(group[2:], x // count, y // count)
+    text.size = 4000
+    text.halign = pya.Text.HAlignCenter
+    cell.shapes(labels).insert(text)
+layers["labels"] = labels
+colours["labels"] = 0x000000
 
 view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("default-text-size", "4")
+view.set_config("apply-text-trans", "true")
 index = view.create_layout(False)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).set_cell_name("placement")

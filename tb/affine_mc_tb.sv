@@ -378,7 +378,7 @@ module affine_mc_tb;
       if (!fabric.configuration_settled) begin
         fail($sformatf("first beat of cu %0d while a configuration write is unanswered", open_ids[0]));
       end
-      expected = predict(open_commands[0]);
+      expected = model::predict(open_commands[0]);
       expected_ready = 1'b1;
       beat_number = 0;
     end
@@ -391,7 +391,7 @@ module affine_mc_tb;
         measure_started = 1'b1;
         measure_first_edge = edge_count + 1;
       end else begin
-        measure_units += is_bi(open_commands[0]) ? 2 : 1;
+        measure_units += model::is_bi(open_commands[0]) ? 2 : 1;
         measure_last_edge = edge_count + 1;
       end
     end
@@ -723,8 +723,8 @@ module affine_mc_tb;
       int dy;
       dx = (k == 0) ? 0 : random_between(-spread, spread);
       dy = (k == 0) ? 0 : random_between(-spread, spread);
-      cpmv[36 * k +: 18] = 18'(clip3(-limit - 1, limit, mvx + dx));
-      cpmv[36 * k + 18 +: 18] = 18'(clip3(-limit - 1, limit, mvy + dy));
+      cpmv[36 * k +: 18] = 18'(model::clip3(-limit - 1, limit, mvx + dx));
+      cpmv[36 * k + 18 +: 18] = 18'(model::clip3(-limit - 1, limit, mvy + dy));
     end
     return cpmv;
   endfunction
@@ -758,7 +758,7 @@ module affine_mc_tb;
   endfunction
 
   function automatic int descriptor_count(command_t c);
-    return 5 * (1 << (int'(c.log2w) + int'(c.log2h) - 6)) * (is_bi(c) ? 2 : 1);
+    return 5 * (1 << (int'(c.log2w) + int'(c.log2h) - 6)) * (model::is_bi(c) ? 2 : 1);
   endfunction
 
   // Cached regions, each a rectangle of tiles of one slot
@@ -770,7 +770,7 @@ module affine_mc_tb;
 
   function automatic bit inside_regions(command_t c);
     int_queue_t keys;
-    keys = descriptor_keys(c);
+    keys = model::descriptor_keys(c);
     foreach (keys[n]) begin
       bit found;
       int slot;
@@ -835,7 +835,7 @@ module affine_mc_tb;
     foreach (commands[k]) begin
       int_queue_t keys;
       bit all_hit;
-      keys = descriptor_keys(commands[k]);
+      keys = model::descriptor_keys(commands[k]);
       all_hit = 1'b1;
       foreach (keys[n]) begin
         if (keys[n] < 0) begin
@@ -862,7 +862,7 @@ module affine_mc_tb;
     missing = 0;
     foreach (lookup_allocated[k]) begin
       burst_queue_t bursts;
-      bursts = tile_fill(lookup_allocated[k]);
+      bursts = model::tile_fill(lookup_allocated[k]);
       foreach (bursts[b]) begin
         longint key;
         key = {bursts[b].address, bursts[b].len};
@@ -1087,7 +1087,7 @@ module affine_mc_tb;
   endfunction
 
   function automatic int subblock_units(command_t c);
-    return (1 << (int'(c.log2w) + int'(c.log2h) - 4)) * (is_bi(c) ? 2 : 1);
+    return (1 << (int'(c.log2w) + int'(c.log2h) - 4)) * (model::is_bi(c) ? 2 : 1);
   endfunction
 
   task automatic send_random(int units, int max_log2w, int max_log2h, int bi_percent, int slots, int reach,
@@ -1287,7 +1287,7 @@ module affine_mc_tb;
     end
     taken = beat_count - beats_before;
     if (units_pending()) begin
-      fail($sformatf("%s: %0d of %0d beats delivered", label, taken, 6 * (descriptor_count(c) / 5) / (is_bi(c) ? 2 : 1)));
+      fail($sformatf("%s: %0d of %0d beats delivered", label, taken, 6 * (descriptor_count(c) / 5) / (model::is_bi(c) ? 2 : 1)));
       reset_scoreboard();
     end
     if (fabric.request_count != 0) fail($sformatf("%s: %0d reads, expected all hits", label, fabric.request_count));
@@ -1541,8 +1541,8 @@ module affine_mc_tb;
     // a unit whose tile has a row across a 4 KB boundary
     found_tc = -1;
     found_tr = -1;
-    for (int tr = 100; tr < 140 && found_tc < 0; tr++) begin
-      for (int tc = 100; tc < 110 && found_tc < 0; tc++) begin
+    for (int tr = 100; tr < 104 && found_tc < 0; tr++) begin
+      for (int tc = 100; tc < 300 && found_tc < 0; tc++) begin
         for (int r = 0; r < 16; r++) begin
           longint address;
           address = (luma_base[0] + longint'(16 * tr + r) * pitch + 36 * tc) & ~longint'(31);
@@ -1713,7 +1713,7 @@ module affine_mc_tb;
       list.push_back(c);
       expect_lookups(list);
     end
-    bursts = tile_fill(lookup_allocated[0]);
+    bursts = model::tile_fill(lookup_allocated[0]);
     address = longint'(bursts[3].address);
     fabric.error_response[address] = 2'b10;
     send(c);
@@ -1739,7 +1739,7 @@ module affine_mc_tb;
       list.push_back(c);
       expect_lookups(list);
     end
-    bursts = tile_fill(lookup_allocated[0]);
+    bursts = model::tile_fill(lookup_allocated[0]);
     fabric.error_response[longint'(bursts[1].address)] = 2'b11;
     fabric.error_response[longint'(bursts[bursts.size() - 1].address)] = 2'b10;
     send(c);
@@ -1762,7 +1762,7 @@ module affine_mc_tb;
       list.push_back(c);
       expect_lookups(list);
     end
-    bursts = tile_fill(lookup_allocated[lookup_allocated.size() - 1]);
+    bursts = model::tile_fill(lookup_allocated[lookup_allocated.size() - 1]);
     address = longint'(bursts[0].address);
     fabric.error_response[address] = 2'b10;
     send(c);

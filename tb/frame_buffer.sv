@@ -141,7 +141,7 @@ module frame_buffer
   function automatic logic [255:0] beat_data(longint address);
     logic [255:0] data;
     for (int n = 0; n < 16; n++) begin
-      data[16 * n +: 16] = container(address + 2 * n);
+      data[16 * n +: 16] = model::container(address + 2 * n);
     end
     return data;
   endfunction
