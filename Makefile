@@ -33,13 +33,14 @@ define check_log
 	  echo "error: a constraint in $(1) matches nothing"; exit 1; fi
 endef
 
-.PHONY: synth floorplan pdn global_place place ci-flow check-floorplan clean-flow FORCE
+.PHONY: synth floorplan pdn global_place place cts ci-flow check-floorplan clean-flow FORCE
 
 synth: $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 global_place: $(FLOW_DIR)/global_place.odb
 place: $(FLOW_DIR)/place.odb
+cts: $(FLOW_DIR)/cts.odb
 
 # run-time SRAM view
 SRAM_LIB := $(FLOW_DIR)/lib/fakeregfile_128x64.lib
@@ -89,6 +90,13 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.inputs
 	$(call check_log,$(FLOW_DIR)/place.log)
 	$(PYTHON_EXE) scripts/layout_image.py $(FLOW_DIR)/place_objects.txt $(FLOW_DIR)/place.png
 
+$(FLOW_DIR)/cts.inputs: $(FLOW_DIR)/place.odb flow/platform.tcl flow/cts.tcl constraints/func.sdc FORCE
+	$(content_stamp)
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.inputs
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
+	$(call check_log,$(FLOW_DIR)/cts.log)
+
 # checks
 check-floorplan: $(FLOW_DIR)/global_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log
@@ -100,3 +108,17 @@ ci-flow:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# CI: the README's test command
+SIGNOFF_CORES := 8
+
+.PHONY: test test-bench test-early
+test: test-bench ci-flow test-early
+
+test-bench:
+	signoff run signoff/affine_mc.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci-bench
+
+test-early: ci-flow $(SRAM_LIB)
+	signoff run signoff/affine_mc.toml --early build/flow-ci/global_place.odb -j $(SIGNOFF_CORES)
+
+include model/model.mk

@@ -73,6 +73,7 @@
       "+test=resets",
       "+test=read_errors",
       "+test=backpressure",
+      "+test=protocol_cases",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

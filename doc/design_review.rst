@@ -31,7 +31,7 @@ run or flow run that covers it. Bench runs are named by their plusargs (``test=N
      - high
      - Fixed. The synchronized core reset and a pending register request open the unit
        gates.
-     - ``test=config``
+     - ``test=config``; ``test=protocol_cases`` (flush across the end of a unit)
    * - 3
      - ``clk_csr_en`` with the AXI4-Lite budget of 900 ps leaves 29 ps for the buffer, wire
        and early gate clock ahead of the clock gate that makes ``clk_csr``.
@@ -59,7 +59,8 @@ run or flow run that covers it. Bench runs are named by their plusargs (``test=N
      - high
      - Fixed. Luma queue of 32 and chroma queue of 8, covering a 48-beat fill behind up to
        128 cycles of fabric latency, which the integration notes require of the fabric.
-     - ``test=miss_stream`` (cycles per subblock-direction at most 8)
+     - ``test=miss_stream`` (cycles per subblock-direction at most 8); it fails at 16.2,
+       bound by one burst per 4 cycles at 32 outstanding, and is listed as open
    * - 7
      - The last tile column of a 7680-wide picture starts at byte 15,336 of a 15,360-byte row.
        Its second beat lies wholly outside the row, and on the last rows outside the plane.

@@ -454,7 +454,8 @@ From, to                       Type                    Rule
 ``luma_interp``
 ``luma_interp`` to             credit                  ``luma_credit`` high: ``ref_fetch`` may
 ``ref_fetch``                                          issue a luma read cycle
-``luma_interp`` to ``prof``    ``luma_block_t``        valid/ready
+``luma_interp`` to ``prof``    ``luma_pred_row_t``     valid/ready, rows 0 to 3 with their
+                                                       PROF border samples
 ``prof`` to ``bipred_avg``     ``luma_quad_t``         valid/ready, rows 0 to 3 in order
 ``ref_fetch`` to               ``chroma_read_t``       valid only, aligned with read data
 ``chroma_align``
@@ -471,11 +472,11 @@ From, to                       Type                    Rule
 Read issue to the receiving unit's input buffer takes at most four cycles: the macro read, the
 capture register of the align unit, its alignment stage and the input register of the
 interpolator. The reader samples the credit one cycle before it enables the macros, so up to
-five read cycles can be in flight against one credit. The interpolators therefore compute
-their credit from the buffer's present occupancy and hold it high only while the buffer has
-room for five more read cycles. This keeps them from overflowing without a ready signal through
-the macros. Note that the buffer must be deep enough for the whole credit round trip as well,
-or the lanes starve while the credit travels. The chroma interpolator filters Cb before Cr,
+five read cycles can be in flight against one credit. The chroma interpolator therefore holds
+its credit high only while its buffer has room for five more read cycles. The luma interpolator
+counts the reads granted in the last four credit cycles as still on their way, and holds its
+credit high while its buffer of eight has room for those and one more. Both keep the buffers
+from overflowing without a ready signal through the macros. The chroma interpolator filters Cb before Cr,
 so its Cr row buffer holds eleven rows, because with eight a half-read block can fill it and
 hold the credit low for good.
 
@@ -497,8 +498,45 @@ of 8), so the chroma limits follow from the luma ones.
 
 The descriptor's ``x_int`` and ``y_int`` are ``xInt`` and ``yInt`` (``xIntC`` and ``yIntC`` for
 chroma). ``cu_last`` marks the last luma descriptor and the last chroma descriptor of a CU.
-``prof`` takes the next ``prof_offsets_t`` entry with each CU's first luma block and releases
-it after the block marked ``cu_last``.
+``prof`` takes the next ``prof_offsets_t`` entry with each CU's first luma row and releases it
+after the last row of the block marked ``cu_last``. It corrects row ``r`` once row ``r + 1`` has
+arrived, since the vertical gradient needs it, and row 3 with the bottom border.
+
+Size
+====
+
+The plan estimated about 51,000 instances. The first synthesis of the full RTL counted cells
+per unit, and the planned size is corrected here to that count, about 142,000 cells. The table
+gives the synthesis of the committed RTL at eight lanes (flow stage ``synth``, LVT and RVT at
+the slow corner, before scan flops and placement buffers).
+
+================  ========  =======  ========
+Unit              Estimate  Cells    Flops
+================  ========  =======  ========
+luma_interp       14,000    35,703   3,911
+ref_fetch         9,000     25,984   4,209
+chroma path       6,000     24,283   2,932
+prof              5,000     14,561   2,259
+bipred_avg        5,000     13,903   2,336
+luma_align        4,000     5,838    748
+affine_mv         4,000     9,828    1,018
+registers         2,000     12,010   1,892
+top and gates     2,000     61       10
+total             51,000    142,171  19,315
+================  ========  =======  ========
+
+Stored state sets most of the difference. About 19,000 flops hold the queues, row buffers,
+list-0 store and picture table that the specification asks for, and ASAP7 has no enable flop,
+so each held bit also costs its hold multiplexer. Leaf clock gates on the large register
+groups would remove most of those multiplexers, an estimated 10,000 cells that no synthesis has
+confirmed yet. They need ``test_mode`` at the unit ports and are not in this RTL.
+
+The lane count was set by throughput, not by size, because every setting lies far above the
+estimate. Six lanes give exactly six cycles per subblock in steady state, so the start of any
+measured stream puts them above the six-cycle goal. Seven lanes measured larger than eight in a
+synthesis of the unit alone (36,886 cells against 33,061) and slower in its unit bench (5.14
+against 5.0 cycles). Eight
+lanes give five cycles per subblock, bound by the five read cycles.
 
 Throughput and latency
 ======================
@@ -529,3 +567,7 @@ weighting and rounding                    1
 output register                           1
 total                                     24
 ========================================  ======
+
+The RTL measures 25 cycles in ``test=workload``. The horizontal lanes have two pipeline stages
+ahead of the 9x4 buffer, and vertical rows 2 and 3 both wait for the last window row, so prof
+takes the last row one cycle later than the budget assumes.

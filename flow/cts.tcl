@@ -28,7 +28,7 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L 
 
 # SRAM clock pins onto the leaves
 # The leaves are the tree's nets below the macros' own gate that clock flops; each macro pin
-# joins the leaf whose driver is nearest.
+# joins the leaf whose driver is nearest. Dummy loads of the tree drive no net.
 dict for {pin root} $macro_clock {
   lassign [split $pin /] name pin_name
   set iterm [[$block findInst $name] findITerm $pin_name]
@@ -38,9 +38,13 @@ dict for {pin root} $macro_clock {
   set best_distance 0
   while {[llength $queue]} {
     set queue [lassign $queue net]
+    if {$net eq "NULL"} {
+      continue
+    }
     set clocks_flops 0
     foreach load [$net getITerms] {
-      if {![$load isInputSignal] && [[$load getMTerm] getSigType] ne "CLOCK"} {
+      if {[$load isOutputSignal]} {
+        set driver [$load getBBox]
         continue
       }
       set master [[$load getInst] getMaster]
@@ -51,7 +55,6 @@ dict for {pin root} $macro_clock {
       }
     }
     if {$clocks_flops} {
-      set driver [[$net getDrivingITerm] getBBox]
       set distance [expr {abs([$driver xMin] - [$pin_box xMin]) + abs([$driver yMin] - [$pin_box yMin])}]
       if {$best eq "" || $distance < $best_distance} {
         set best $net

@@ -481,9 +481,9 @@ module affine_mc
 
   logic luma_rows_valid;
   luma_rows_t luma_rows;
-  logic luma_block_valid;
-  logic luma_block_ready;
-  luma_block_t luma_block;
+  logic luma_pred_valid;
+  logic luma_pred_ready;
+  luma_pred_row_t luma_pred;
   logic luma_quad_valid;
   logic luma_quad_ready;
   luma_quad_t luma_quad;
@@ -509,9 +509,9 @@ module affine_mc
     .rows_valid(luma_rows_valid),
     .rows(luma_rows),
     .credit(luma_credit),
-    .block_valid(luma_block_valid),
-    .block_ready(luma_block_ready),
-    .block(luma_block)
+    .pred_valid(luma_pred_valid),
+    .pred_ready(luma_pred_ready),
+    .pred(luma_pred)
   );
 
   prof u_prof (
@@ -520,9 +520,9 @@ module affine_mc
     .offsets_valid(offsets_valid),
     .offsets_ready(offsets_ready),
     .offsets(offsets),
-    .block_valid(luma_block_valid),
-    .block_ready(luma_block_ready),
-    .block(luma_block),
+    .pred_valid(luma_pred_valid),
+    .pred_ready(luma_pred_ready),
+    .pred(luma_pred),
     .quad_valid(luma_quad_valid),
     .quad_ready(luma_quad_ready),
     .quad(luma_quad)

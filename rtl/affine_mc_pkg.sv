@@ -123,15 +123,17 @@ package affine_mc_pkg;
     chroma_tag_t tag;
   } chroma_row_t;
 
-  // interpolated luma subblock with its PROF border from integer positions
+  // one interpolated luma row with the PROF border samples that it needs
+  // Rows 0 to 3 of a subblock come in order, and border_outer holds the top border on row 0
+  // and the bottom border on row 3.
   typedef struct packed {
-    logic [15:0][PRED_BITS-1:0] pred;
-    logic [3:0][SAMPLE_BITS-1:0] border_top;
-    logic [3:0][SAMPLE_BITS-1:0] border_bottom;
-    logic [3:0][SAMPLE_BITS-1:0] border_left;
-    logic [3:0][SAMPLE_BITS-1:0] border_right;
+    logic [3:0][PRED_BITS-1:0] sample;
+    logic [1:0] row;
+    logic [3:0][SAMPLE_BITS-1:0] border_outer;
+    logic [SAMPLE_BITS-1:0] border_left;
+    logic [SAMPLE_BITS-1:0] border_right;
     luma_tag_t tag;
-  } luma_block_t;
+  } luma_pred_row_t;
 
   // one row of four corrected luma samples
   typedef struct packed {

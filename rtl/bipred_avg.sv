@@ -99,7 +99,9 @@ module bipred_avg
   rounded_t [3:0][3:0] assembly;
   logic assembly_full;
   logic assembly_group_end;
+  logic uni_last_row;
   beat_t luma_beat;
+  beat_t direct_beat;
   logic [9:0] unused_luma_tag;
 
   // chroma
@@ -133,6 +135,8 @@ module bipred_avg
   // beat order and output buffer
   logic chroma_turn;
   logic cr_next;
+  logic full_push;
+  logic direct_push;
   logic luma_push;
   logic chroma_push;
   logic push;
@@ -148,13 +152,14 @@ module bipred_avg
   // Uni rows are rounded in the cycle they are taken, which is the hit path. Rows of a
   // bi-predicted subblock pass a stage register, and a uni row waits while that stage is busy
   // so that the two paths never write the beat in the same cycle.
-  assign assembly_open = !assembly_full || luma_push;
+  assign assembly_open = !assembly_full || full_push;
   assign luma_stage_moves = luma_stage_valid && (!luma_stage_list1 || assembly_open);
   assign luma_stage_write = luma_stage_moves && luma_stage_list1;
   assign luma_ready = luma.tag.bi ? (!luma_stage_valid || luma_stage_moves)
                                   : (!luma_stage_valid && assembly_open);
   assign luma_accept = luma_valid && luma_ready;
   assign uni_write = luma_accept && !luma.tag.bi;
+  assign uni_last_row = uni_write && (luma.row == 2'd3);
   assign unused_luma_tag = {luma.tag.prof_en, luma.tag.cu_last, luma.tag.x_frac, luma.tag.y_frac};
 
   always_comb begin
@@ -224,7 +229,7 @@ module bipred_avg
         assembly[luma_stage_row][k] <= shifted(luma_stage_sum[k]);
       end
     end
-    if (uni_write && (luma.row == 2'd3)) begin
+    if (uni_last_row) begin
       assembly_group_end <= (luma.tag.sub == 2'd3);
     end
     if (luma_stage_write && (luma_stage_row == 2'd3)) begin
@@ -236,9 +241,9 @@ module bipred_avg
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       assembly_full <= 1'b0;
-    end else if ((uni_write && (luma.row == 2'd3)) || (luma_stage_write && (luma_stage_row == 2'd3))) begin
+    end else if ((uni_last_row && !direct_push) || (luma_stage_write && (luma_stage_row == 2'd3))) begin
       assembly_full <= 1'b1;
-    end else if (luma_push) begin
+    end else if (full_push) begin
       assembly_full <= 1'b0;
     end
   end
@@ -248,6 +253,15 @@ module bipred_avg
       for (int k = 0; k < 4; k++) begin
         luma_beat[r][k] = clip(assembly[r][k]);
       end
+    end
+  end
+
+  // The last row of a uni beat also goes straight to the output buffer with the three rows
+  // before it, which takes a cycle off the hit latency.
+  always_comb begin
+    direct_beat = luma_beat;
+    for (int k = 0; k < 4; k++) begin
+      direct_beat[3][k] = clip(shifted(uni_sum[k]));
     end
   end
 
@@ -366,7 +380,9 @@ module bipred_avg
   end
 
   // beat order
-  assign luma_push = assembly_full && !chroma_turn && !spare_valid;
+  assign full_push = assembly_full && !chroma_turn && !spare_valid;
+  assign direct_push = uni_last_row && !assembly_full && !chroma_turn && !spare_valid;
+  assign luma_push = full_push || direct_push;
   assign chroma_push = chroma_turn && !spare_valid
                     && (cr_next ? slot_cr_done[read_slot] : slot_cb_done[read_slot]);
   assign push = luma_push || chroma_push;
@@ -376,7 +392,7 @@ module bipred_avg
       chroma_turn <= 1'b0;
       cr_next <= 1'b0;
     end else begin
-      if (luma_push && assembly_group_end) begin
+      if ((full_push && assembly_group_end) || (direct_push && (luma.tag.sub == 2'd3))) begin
         chroma_turn <= 1'b1;
       end
       if (chroma_push) begin
@@ -391,7 +407,7 @@ module bipred_avg
   // next beat
   always_comb begin
     if (!chroma_turn) begin
-      push_data = luma_beat;
+      push_data = assembly_full ? luma_beat : direct_beat;
       push_comp = 2'd0;
       push_last = 1'b0;
     end else if (!cr_next) begin

@@ -4,8 +4,8 @@
 // outputs of each subblock (nine window rows of four) as one stream across subblock boundaries
 // and write them into one half of a double 9x4 buffer. The four vertical lanes make one output
 // row per cycle from a half as soon as the six rows it needs are there. The PROF border samples
-// are picked from the window rows as they pass, and the finished block waits in the output
-// register until it is taken.
+// are picked from the window rows as they pass, and each output row leaves with the border
+// samples that its correction needs.
 module luma_interp
   import affine_mc_pkg::*;
 #(
@@ -16,9 +16,9 @@ module luma_interp
   input  logic rows_valid,
   input  luma_rows_t rows,
   output logic credit,
-  output logic block_valid,
-  input  logic block_ready,
-  output luma_block_t block
+  output logic pred_valid,
+  input  logic pred_ready,
+  output luma_pred_row_t pred
 );
 
   localparam int LANES = LUMA_H_LANES;
@@ -27,7 +27,6 @@ module luma_interp
   localparam int COLUMNS = 4;
   localparam int ITEMS = WINDOW * COLUMNS;
   localparam int ENTRIES = 8;
-  localparam int CREDIT_ENTRIES = 5;
   localparam int TAGS = 4;
   localparam int LAST_PAIR = 4;
 
@@ -125,7 +124,10 @@ module luma_interp
   logic [ENTRIES-1:0] write_select;
   logic [ENTRIES-1:0] read_select;
   logic [3:0] entry_count;
+  logic [3:0] count_next;
   logic [1:0] pops;
+  logic [2:0] credit_history;
+  logic [2:0] in_flight;
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -135,12 +137,19 @@ module luma_interp
     end
   end
 
+  // A read reaches the buffer four cycles after the reader saw the credit, so the reads granted
+  // in the last four credit cycles may still be on their way. The credit stays high while the
+  // buffer has room for those and one more.
+  assign count_next = entry_count + 4'(rows_valid) - 4'(pops);
+  assign in_flight = 3'(credit) + 3'(credit_history[0]) + 3'(credit_history[1]) + 3'(credit_history[2]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_select <= ENTRIES'(1);
       read_select <= ENTRIES'(1);
       entry_count <= '0;
       credit <= 1'b0;
+      credit_history <= '0;
     end else begin
       if (rows_valid) begin
         write_select <= {write_select[ENTRIES-2:0], write_select[ENTRIES-1]};
@@ -150,8 +159,9 @@ module luma_interp
       end else if (pops == 2'd2) begin
         read_select <= {read_select[ENTRIES-3:0], read_select[ENTRIES-1:ENTRIES-2]};
       end
-      entry_count <= entry_count + 4'(rows_valid) - 4'(pops);
-      credit <= 4'(ENTRIES) - (entry_count + 4'(rows_valid) - 4'(pops)) >= 4'(CREDIT_ENTRIES);
+      entry_count <= count_next;
+      credit <= 5'(count_next) + 5'(in_flight) < 5'(ENTRIES);
+      credit_history <= {credit_history[1:0], credit};
     end
   end
 
@@ -535,18 +545,21 @@ module luma_interp
   end
 
   // vertical launch
+  // The filter stage and the output row register hold while the output row is not taken.
   logic vertical_ready;
   logic output_free;
+  logic stage_free;
   logic vertical_valid;
   logic [1:0] vertical_output_row;
-  logic vertical_source_half;
   luma_tag_t vertical_tag;
+  logic [COLUMNS-1:0][SAMPLE_BITS-1:0] vertical_outer;
+  logic [SAMPLE_BITS-1:0] vertical_left;
+  logic [SAMPLE_BITS-1:0] vertical_right;
 
-  // Rows of a new block may only reach the output register once the block before it has been
-  // taken, which also rules out a last row still in flight.
   assign vertical_ready = items_done[vertical_half] >= 6'd24 + {2'b00, vertical_row, 2'b00};
-  assign output_free = (!block_valid || block_ready) && !(vertical_valid && vertical_output_row == 2'd3);
-  assign vertical_launch = vertical_ready && output_free;
+  assign output_free = !pred_valid || pred_ready;
+  assign stage_free = !vertical_valid || output_free;
+  assign vertical_launch = vertical_ready && stage_free;
 
   logic vertical_half_next;
   logic [1:0] vertical_row_next;
@@ -615,42 +628,44 @@ module luma_interp
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       vertical_valid <= 1'b0;
-    end else begin
+    end else if (stage_free) begin
       vertical_valid <= vertical_launch;
     end
   end
 
+  // The row takes its border samples along at launch, because the lanes may refill the half's
+  // borders for the next subblock once its last row has launched.
   always_ff @(posedge clk) begin
-    vertical_output_row <= vertical_row;
-    vertical_source_half <= vertical_half;
-    vertical_tag <= half_tag[vertical_half];
-    column_sum <= vertical_sum;
-    column_carry <= vertical_carry;
+    if (stage_free) begin
+      vertical_output_row <= vertical_row;
+      vertical_tag <= half_tag[vertical_half];
+      vertical_outer <= (vertical_row == 2'd3) ? border_bottom[vertical_half] : border_top[vertical_half];
+      vertical_left <= border_left[vertical_half][vertical_row];
+      vertical_right <= border_right[vertical_half][vertical_row];
+      column_sum <= vertical_sum;
+      column_carry <= vertical_carry;
+    end
   end
 
-  // output block
+  // output row
   always_ff @(posedge clk) begin
-    if (vertical_valid) begin
-      for (int c = 0; c < COLUMNS; c++) begin
-        block.pred[COLUMNS * vertical_output_row + c] <= PRED_BITS'((column_sum[c] + column_carry[c]) >> 6);
-      end
-      if (vertical_output_row == 2'd3) begin
-        block.border_top <= border_top[vertical_source_half];
-        block.border_bottom <= border_bottom[vertical_source_half];
-        block.border_left <= border_left[vertical_source_half];
-        block.border_right <= border_right[vertical_source_half];
-        block.tag <= vertical_tag;
-      end
+    if (!rst_n) begin
+      pred_valid <= 1'b0;
+    end else if (output_free) begin
+      pred_valid <= vertical_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      block_valid <= 1'b0;
-    end else if (vertical_valid && vertical_output_row == 2'd3) begin
-      block_valid <= 1'b1;
-    end else if (block_ready) begin
-      block_valid <= 1'b0;
+    if (output_free && vertical_valid) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        pred.sample[c] <= PRED_BITS'((column_sum[c] + column_carry[c]) >> 6);
+      end
+      pred.row <= vertical_output_row;
+      pred.border_outer <= vertical_outer;
+      pred.border_left <= vertical_left;
+      pred.border_right <= vertical_right;
+      pred.tag <= vertical_tag;
     end
   end
 

@@ -1,8 +1,9 @@
 // PROF correction of interpolated luma subblocks, one row of four samples per cycle.
 // Offset entries, one per coded unit, wait in a four-entry queue whose head belongs to the
-// coded unit now passing. A block stays offered at the input until its last row is taken, so
-// it is read there row by row. Three stages follow: gradients with the row's offsets, the sum of
-// both products, and the clipped correction added to the sample.
+// coded unit now passing. Rows arrive in order from the interpolator, and each waits in the
+// current row register until the row below it arrives, which its vertical gradient needs.
+// Three stages follow: gradients with the row's offsets, the sum of both products, and the
+// clipped correction added to the sample.
 module prof
   import affine_mc_pkg::*;
 (
@@ -11,9 +12,9 @@ module prof
   input  logic offsets_valid,
   output logic offsets_ready,
   input  prof_offsets_t offsets,
-  input  logic block_valid,
-  output logic block_ready,
-  input  luma_block_t block,
+  input  logic pred_valid,
+  output logic pred_ready,
+  input  luma_pred_row_t pred,
   output logic quad_valid,
   input  logic quad_ready,
   output luma_quad_t quad
@@ -82,7 +83,6 @@ module prof
 
   logic advance;
   logic issue;
-  logic [1:0] row;
 
   // offset queue
   // Entries shift toward the head, so the head is always entry 0 and needs no read pointer.
@@ -115,17 +115,35 @@ module prof
   end
 
   // row issue
-  // Every block waits for a head entry, even without PROF, so that the block tagged
-  // cu_last always has an entry to release.
-  assign issue = block_valid & head_valid & advance;
-  assign block_ready = issue & (row == 2'd3);
-  assign pop = block_ready & block.tag.cu_last;
+  // Every row waits for a head entry, even without PROF, so that the subblock tagged cu_last
+  // always has an entry to release. A row arriving while the last row of a subblock issues
+  // starts the next subblock.
+  logic current_valid;
+  logic current_last;
+  luma_pred_row_t current;
+  shifted_t [3:0] row_above;
+
+  assign current_last = current.row == 2'd3;
+  assign issue = current_valid & head_valid & advance & (current_last | pred_valid);
+  assign pred_ready = ~current_valid | issue;
+  assign pop = issue & current_last & current.tag.cu_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      row <= 2'd0;
+      current_valid <= 1'b0;
+    end else if (pred_valid & pred_ready) begin
+      current_valid <= 1'b1;
     end else if (issue) begin
-      row <= row + 2'd1;
+      current_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pred_valid & pred_ready) begin
+      current <= pred;
+      for (int x = 0; x < 4; x++) begin
+        row_above[x] <= inner_shifted(current.sample[x]);
+      end
     end
   end
 
@@ -146,28 +164,28 @@ module prof
     shifted_t previous;
     logic [3:0] position;
     for (int x = 0; x < 4; x++) begin
-      row_center[x] = block.pred[{row, 2'(x)}];
+      row_center[x] = current.sample[x];
       center_shifted[x] = inner_shifted(row_center[x]);
-      if (row == 2'd0) begin
-        above[x] = border_shifted(block.border_top[x]);
+      if (current.row == 2'd0) begin
+        above[x] = border_shifted(current.border_outer[x]);
       end else begin
-        above[x] = inner_shifted(block.pred[{row - 2'd1, 2'(x)}]);
+        above[x] = row_above[x];
       end
-      if (row == 2'd3) begin
-        below[x] = border_shifted(block.border_bottom[x]);
+      if (current_last) begin
+        below[x] = border_shifted(current.border_outer[x]);
       end else begin
-        below[x] = inner_shifted(block.pred[{row + 2'd1, 2'(x)}]);
+        below[x] = inner_shifted(pred.sample[x]);
       end
     end
-    left = border_shifted(block.border_left[row]);
-    right = border_shifted(block.border_right[row]);
+    left = border_shifted(current.border_left);
+    right = border_shifted(current.border_right);
     for (int x = 0; x < 4; x++) begin
       previous = (x == 0) ? left : center_shifted[(x + 3) % 4];
       next = (x == 3) ? right : center_shifted[(x + 1) % 4];
       row_gradient_hor[x] = GRADIENT_BITS'(next) - GRADIENT_BITS'(previous);
       row_gradient_ver[x] = GRADIENT_BITS'(below[x]) - GRADIENT_BITS'(above[x]);
-      position = {row, 2'(x)};
-      if (block.tag.list) begin
+      position = {current.row, 2'(x)};
+      if (current.tag.list) begin
         row_offset_x[x] = entry[0].offset_x_l1[position];
         row_offset_y[x] = entry[0].offset_y_l1[position];
       end else begin
@@ -191,7 +209,7 @@ module prof
     if (!rst_n) begin
       gradient_valid <= 1'b0;
     end else if (advance) begin
-      gradient_valid <= block_valid & head_valid;
+      gradient_valid <= issue;
     end
   end
 
@@ -202,8 +220,8 @@ module prof
       gradient_ver <= row_gradient_ver;
       gradient_offset_x <= row_offset_x;
       gradient_offset_y <= row_offset_y;
-      gradient_row <= row;
-      gradient_tag <= block.tag;
+      gradient_row <= current.row;
+      gradient_tag <= current.tag;
     end
   end
 

@@ -4,9 +4,10 @@ Runs
 
 Each row is one run of the flow on the whole design at the slow corner (SS, 0.63 V, 100 C)
 with 5% derates and 30 ps of setup uncertainty. Before the clock tree the clocks are ideal, so
-hold is not judged. Overflow and DRC come with routing. Area is the placed standard-cell area;
-utilization counts cells and macros over the core of 38,497 um2. The records beside this file
-explain the runs that changed the flow.
+hold is not judged, and overflow and DRC come with routing. Area is the placed standard-cell
+area, with the utilization of cells and macros over the core in brackets. No run is from a
+commit yet, since the RTL was still landing, so each names the day's working tree. The records
+beside this file explain the runs that changed the flow.
 
 .. list-table::
    :header-rows: 1
@@ -51,3 +52,43 @@ explain the runs that changed the flow.
      -
      - 19,112 (56.2%)
      - Placement: first full placement
+   * - ci-1
+     - working tree
+     - global placement, wire length only
+     -
+     -
+     -
+     -
+     -
+     - 17,996 synthesized (53.0%)
+     - Global placement: runtime for CI
+   * - place-3
+     - working tree
+     - placement
+     - 0.0
+     - 0.0
+     -
+     -
+     -
+     - 19,486 (56.2%)
+     -
+   * - cts-1
+     - working tree
+     - clock tree
+     - -5.7
+     - -17.1
+     - -466.0
+     -
+     -
+     - place-3 plus 3,026 hold buffers
+     - Clock tree: first try
+
+The picture ``place.png`` is the placement of place-3, drawn by ``scripts/layout_image.py``
+from the object list that the placement stage writes. Each unit has its own colour, the macros
+are dark grey and the soft blockages over the pin channels are hatched red.
+
+In place-3, 144,133 cells were synthesized (19,549 flops after flattening) and the core was
+251.9 x 155.5 um. Global placement ended at -57.4 ps and -1853.4 ps over 73 endpoints, the
+worst in vector derivation (``row_sum``), and the placement stage's timing repair closed it
+by resizing 44 cells, 33 of them to a faster Vt (29 SLVT cells in all). ``make ci-flow`` took 17 minutes from an empty build folder and
+``make place`` 33 minutes, both with six threads.

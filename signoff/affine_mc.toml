@@ -13,7 +13,7 @@ gds = "build/flow/final.gds"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
-lib = { typical = "build/views/fakeregfile_128x64.lib" }
+lib = { typical = "build/flow/lib/fakeregfile_128x64.lib" }
 
 [[mode]]
 name = "func"

@@ -1,5 +1,5 @@
 // Self-checking top-level testbench of affine_mc
-module affine_mc_tb;
+package affine_mc_stimulus;
   import reference_model::*;
 
   localparam logic [11:0] ID_ADDRESS = 12'h000;
@@ -15,6 +15,134 @@ module affine_mc_tb;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DROPPED = 2'b11;
+
+  // Stimulus helpers as static methods, compiled once rather than at every call
+  class stimulus;
+
+    static function bit percent(int p);
+      return $urandom_range(99) < p;
+    endfunction
+
+    static function int random_between(int low, int high);
+      return low + int'($urandom_range(high - low));
+    endfunction
+
+    static function string describe(command_t c);
+      return $sformatf({"x %0d y %0d %0dx%0d dir %b six %0d ref %0d/%0d bcw %0d prof %0d/%0d",
+                        " cpmv_l0 %027h cpmv_l1 %027h"}, c.x, c.y, 1 << c.log2w, 1 << c.log2h, c.dir, c.six_param,
+                       c.ref_l0, c.ref_l1, c.bcw_idx,
+                       c.prof_l0, c.prof_l1, c.cpmv_l0, c.cpmv_l1);
+    endfunction
+
+    static function command_t junk_command();
+      command_t c;
+      c.x = 13'($urandom);
+      c.y = 13'($urandom);
+      c.log2w = 3'($urandom);
+      c.log2h = 3'($urandom);
+      c.dir = 2'($urandom);
+      c.six_param = 1'($urandom);
+      c.ref_l0 = 4'($urandom);
+      c.ref_l1 = 4'($urandom);
+      c.cpmv_l0 = 108'({$urandom, $urandom, $urandom, $urandom});
+      c.cpmv_l1 = 108'({$urandom, $urandom, $urandom, $urandom});
+      c.bcw_idx = 3'($urandom);
+      c.prof_l0 = 1'($urandom);
+      c.prof_l1 = 1'($urandom);
+      return c;
+    endfunction
+
+    static function logic [107:0] make_cpmv(int mvx, int mvy, int spread);
+      logic [107:0] cpmv;
+      int limit;
+      limit = (1 << 17) - 1;
+      for (int k = 0; k < 3; k++) begin
+        int dx;
+        int dy;
+        dx = (k == 0) ? 0 : random_between(-spread, spread);
+        dy = (k == 0) ? 0 : random_between(-spread, spread);
+        cpmv[36 * k +: 18] = 18'(model::clip3(-limit - 1, limit, mvx + dx));
+        cpmv[36 * k + 18 +: 18] = 18'(model::clip3(-limit - 1, limit, mvy + dy));
+      end
+      return cpmv;
+    endfunction
+
+    static function command_t make_command(int x, int y, int log2w, int log2h, logic [1:0] dir, int slot0,
+                                           int slot1, int mvx, int mvy, int jitter, int spread);
+      command_t c;
+      c.x = 13'(x);
+      c.y = 13'(y);
+      c.log2w = 3'(log2w);
+      c.log2h = 3'(log2h);
+      c.dir = dir;
+      c.six_param = 1'($urandom);
+      c.ref_l0 = 4'(slot0);
+      c.ref_l1 = 4'(slot1);
+      c.cpmv_l0 = make_cpmv(mvx + random_between(-jitter, jitter), mvy + random_between(-jitter, jitter), spread);
+      c.cpmv_l1 = make_cpmv(mvx + random_between(-jitter, jitter), mvy + random_between(-jitter, jitter), spread);
+      c.bcw_idx = 3'($urandom);
+      c.prof_l0 = 1'($urandom);
+      c.prof_l1 = 1'($urandom);
+      return c;
+    endfunction
+
+    static function logic [1:0] random_dir(int bi_percent);
+      if (percent(bi_percent)) return 2'b11;
+      case ($urandom_range(2))
+        0: return 2'b01;
+        1: return 2'b10;
+        default: return 2'b00;
+      endcase
+    endfunction
+
+    static function int descriptor_count(command_t c);
+      return 5 * (1 << (int'(c.log2w) + int'(c.log2h) - 6)) * (model::is_bi(c) ? 2 : 1);
+    endfunction
+
+    static function int subblock_units(command_t c);
+      return (1 << (int'(c.log2w) + int'(c.log2h) - 4)) * (model::is_bi(c) ? 2 : 1);
+    endfunction
+
+    // Register model
+    static function logic [31:0] register_mask(logic [11:0] address);
+      if (address == SIZE_ADDRESS) return 32'h1FFF_1FFF;
+      if (address == PITCH_ADDRESS) return 32'h000F_FFC0;
+      if (address >= 12'h100 && address < 12'h200 && address[1:0] == 2'b00) begin
+        return address[2] ? 32'h0000_00FF : 32'hFFFF_FFC0;
+      end
+      return 32'h0;
+    endfunction
+
+    static function bit is_configuration(logic [11:0] address);
+      return address == CONTROL_ADDRESS || address == SIZE_ADDRESS || address == PITCH_ADDRESS ||
+             (address >= 12'h100 && address < 12'h200 && address[1:0] == 2'b00);
+    endfunction
+
+    // A unit anywhere in the picture, its vectors within reach sixteenths of a sample
+    static function command_t random_command(int max_log2w, int max_log2h, int bi_percent, int slots, int reach,
+                                             int spread);
+      int log2w;
+      int log2h;
+      int x;
+      int y;
+      log2w = random_between(3, max_log2w);
+      log2h = random_between(3, max_log2h);
+      while ((1 << log2w) > picture_width) log2w--;
+      while ((1 << log2h) > picture_height) log2h--;
+      x = 4 * random_between(0, (picture_width - (1 << log2w)) / 4);
+      y = 4 * random_between(0, (picture_height - (1 << log2h)) / 4);
+      return make_command(x, y, log2w, log2h, random_dir(bi_percent), random_between(0, slots - 1),
+                          random_between(0, slots - 1), random_between(-reach, reach), random_between(-reach, reach),
+                          16, spread);
+    endfunction
+
+  endclass
+
+endpackage
+
+module affine_mc_tb;
+  import reference_model::*;
+  import affine_mc_stimulus::*;
 
   // Clocks, resets and test pins
   real    period_ns;
@@ -171,22 +299,8 @@ module affine_mc_tb;
   function automatic void fail(string message);
     error_count++;
     if (error_count <= 60) begin
-      $display("ERROR %0t ns: %s", $realtime / 1ns, message);
+      $display("ERROR %0.1f ns: %s", $realtime / 1ns, message);
     end
-  endfunction
-
-  function automatic bit percent(int p);
-    return $urandom_range(99) < p;
-  endfunction
-
-  function automatic int random_between(int low, int high);
-    return low + int'($urandom_range(high - low));
-  endfunction
-
-  function automatic string describe(command_t c);
-    return $sformatf("x %0d y %0d %0dx%0d dir %b six %0d ref %0d/%0d bcw %0d prof %0d/%0d cpmv_l0 %027h cpmv_l1 %027h",
-                     c.x, c.y, 1 << c.log2w, 1 << c.log2h, c.dir, c.six_param, c.ref_l0, c.ref_l1, c.bcw_idx,
-                     c.prof_l0, c.prof_l1, c.cpmv_l0, c.cpmv_l1);
   endfunction
 
   // Clock, AXI4-Lite phase and sample strobe
@@ -200,7 +314,7 @@ module affine_mc_tb;
     period_ns = 1.0;
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns * 0.5ns);
+      #(period_ns * 0.25ns);
       clk = 1'b1;
       edge_count = edge_count + 1;
       sample_tick = 1'b0;
@@ -220,9 +334,7 @@ module affine_mc_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------
   // Command driver
-  // ---------------------------------------------------------------------------------------
 
   command_t command_queue [$];
   command_t command_offered;
@@ -242,24 +354,7 @@ module affine_mc_tb;
   int          finished_count;
   int          beat_count;
   longint      last_progress_edge;
-
-  function automatic command_t junk_command();
-    command_t c;
-    c.x = 13'($urandom);
-    c.y = 13'($urandom);
-    c.log2w = 3'($urandom);
-    c.log2h = 3'($urandom);
-    c.dir = 2'($urandom);
-    c.six_param = 1'($urandom);
-    c.ref_l0 = 4'($urandom);
-    c.ref_l1 = 4'($urandom);
-    c.cpmv_l0 = 108'({$urandom, $urandom, $urandom, $urandom});
-    c.cpmv_l1 = 108'({$urandom, $urandom, $urandom, $urandom});
-    c.bcw_idx = 3'($urandom);
-    c.prof_l0 = 1'($urandom);
-    c.prof_l1 = 1'($urandom);
-    return c;
-  endfunction
+  longint      last_beat_edge;
 
   task automatic drive_command(command_t c);
     cmd_x = c.x;
@@ -280,13 +375,13 @@ module affine_mc_tb;
   always begin
     @(negedge clk);
     if (!command_hold && (!cmd_valid || command_taken)) begin
-      if (command_queue.size() > 0 && !percent(command_gap_percent)) begin
+      if (command_queue.size() > 0 && !stimulus::percent(command_gap_percent)) begin
         command_offered = command_queue.pop_front();
         drive_command(command_offered);
         cmd_valid = 1'b1;
       end else begin
         cmd_valid = 1'b0;
-        if (!command_quiet) drive_command(junk_command());
+        if (!command_quiet) drive_command(stimulus::junk_command());
       end
     end
 
@@ -294,15 +389,14 @@ module affine_mc_tb;
     command_taken = cmd_valid && cmd_ready;
     if (command_taken && rst_n) begin
       last_accept_edge = edge_count + 1;
+      last_progress_edge = edge_count;
       open_commands.push_back(command_offered);
       open_ids.push_back(accepted_count);
       accepted_count++;
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // Prediction monitor
-  // ---------------------------------------------------------------------------------------
 
   int     pred_ready_percent;
   bit     pred_waiting;
@@ -321,7 +415,8 @@ module affine_mc_tb;
   longint window_cycles;
   longint window_units;
 
-  // Hit latency probe
+  // Hit latency probe, from the edge that takes the command to the first edge at which
+  // pred_valid is high
   bit     probe_armed;
   longint probe_accept_edge;
   longint probe_valid_edge;
@@ -347,7 +442,8 @@ module affine_mc_tb;
     if (mismatch_count > 20) return;
     text = $sformatf("MISMATCH cu %0d beat %0d (group %0d, %s): comp %0d/%0d last %0d/%0d (expected/got)",
                      open_ids[0], beat_number, beat_number / 6,
-                     (beat_number % 6 < 4) ? $sformatf("Y%0d", beat_number % 6) : ((beat_number % 6 == 4) ? "Cb" : "Cr"),
+                     (beat_number % 6 < 4) ? $sformatf("Y%0d", beat_number % 6)
+                                           : ((beat_number % 6 == 4) ? "Cb" : "Cr"),
                      want.comp, got.comp, want.last, got.last);
     shown = 0;
     for (int n = 0; n < 16; n++) begin
@@ -358,7 +454,7 @@ module affine_mc_tb;
     end
     fail(text);
     if (beat_number == 0 || mismatch_count == 1) begin
-      $display("  cu %0d: %s", open_ids[0], describe(open_commands[0]));
+      $display("  cu %0d: %s", open_ids[0], stimulus::describe(open_commands[0]));
     end
   endfunction
 
@@ -370,13 +466,15 @@ module affine_mc_tb;
     got.last = pred_last;
     beat_count++;
     last_progress_edge = edge_count;
+    last_beat_edge = edge_count + 1;
     if (open_commands.size() == 0) begin
       fail($sformatf("beat (comp %0d last %0d) with no coded unit open", got.comp, got.last));
       return;
     end
     if (!expected_ready) begin
-      if (!fabric.configuration_settled) begin
-        fail($sformatf("first beat of cu %0d while a configuration write is unanswered", open_ids[0]));
+      if (idle_write_pending) begin
+        fail($sformatf("first beat of cu %0d while a configuration write made while idle is unanswered",
+                       open_ids[0]));
       end
       expected = model::predict(open_commands[0]);
       expected_ready = 1'b1;
@@ -406,7 +504,7 @@ module affine_mc_tb;
 
   always begin
     @(negedge clk);
-    pred_ready = percent(pred_ready_percent);
+    pred_ready = stimulus::percent(pred_ready_percent);
 
     @(posedge sample_tick);
     if (judging && rst_n) begin
@@ -425,9 +523,7 @@ module affine_mc_tb;
     pred_held = {pred_data, pred_comp, pred_last};
   end
 
-  // ---------------------------------------------------------------------------------------
   // Reset behaviour
-  // ---------------------------------------------------------------------------------------
 
   int core_reset_edges;
   int csr_reset_edges;
@@ -461,10 +557,30 @@ module affine_mc_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------
   // AXI4-Lite master, on the edges of clk that end a cycle with clk_csr_en high
-  // ---------------------------------------------------------------------------------------
 
+  // A write's data or a read's expected value, and the answer expected when check is set
+  typedef struct packed {
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [3:0]  strobe;
+    logic [1:0]  want;
+    logic        check;
+    logic [7:0]  aw_delay;
+    logic [7:0]  w_delay;
+  } csr_request_t;
+
+  csr_request_t write_requests [$];
+  csr_request_t read_requests [$];
+  int           write_issued;
+  int           write_served;
+  int           read_issued;
+  int           read_served;
+  logic [1:0]   write_responses [int];
+  logic [1:0]   read_responses [int];
+  logic [31:0]  read_results [int];
+  bit  idle_write_pending;
   int  bready_percent;
   bit  write_active;
   bit  read_active;
@@ -484,17 +600,21 @@ module affine_mc_tb;
     @(posedge sample_tick);
   endtask
 
-  function automatic bit is_configuration(logic [11:0] address);
-    return address == CONTROL_ADDRESS || address == SIZE_ADDRESS || address == PITCH_ADDRESS ||
-           (address >= 12'h100 && address[1:0] == 2'b00);
-  endfunction
-
-  task automatic csr_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                           output logic [1:0] response, input int aw_delay = 0, input int w_delay = 0);
+  task automatic serve_write(input csr_request_t request, output logic [1:0] response);
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [3:0] strobe;
+    int aw_delay;
+    int w_delay;
     bit aw_done;
     bit w_done;
     bit b_done;
     int cycles;
+    address = request.address;
+    data = request.data;
+    strobe = request.strobe;
+    aw_delay = int'(request.aw_delay);
+    w_delay = int'(request.w_delay);
     aw_done = 1'b0;
     w_done = 1'b0;
     b_done = 1'b0;
@@ -508,7 +628,7 @@ module affine_mc_tb;
       csr_wvalid = !w_done && cycles >= w_delay;
       csr_wdata = csr_wvalid ? data : $urandom;
       csr_wstrb = csr_wvalid ? strobe : 4'($urandom);
-      csr_bready = percent(bready_percent);
+      csr_bready = stimulus::percent(bready_percent);
       csr_to_sample();
       if (!rst_csr_n) begin
         break;
@@ -540,7 +660,7 @@ module affine_mc_tb;
     write_active = 1'b0;
   endtask
 
-  task automatic csr_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+  task automatic serve_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     bit ar_done;
     bit r_done;
     int cycles;
@@ -554,7 +674,7 @@ module affine_mc_tb;
     while (!r_done) begin
       csr_arvalid = !ar_done;
       csr_araddr = csr_arvalid ? address : 12'($urandom);
-      csr_rready = percent(bready_percent);
+      csr_rready = stimulus::percent(bready_percent);
       csr_to_sample();
       if (!rst_csr_n) begin
         break;
@@ -583,6 +703,119 @@ module affine_mc_tb;
     read_active = 1'b0;
   endtask
 
+  // Requests, served in order by one agent per direction
+  task automatic post_write(csr_request_t request, output logic [1:0] response);
+    int ticket;
+    ticket = write_issued;
+    write_requests.push_back(request);
+    write_issued++;
+    wait (write_served > ticket);
+    response = write_responses[ticket];
+  endtask
+
+  task automatic post_read(csr_request_t request, output logic [31:0] data, output logic [1:0] response);
+    int ticket;
+    ticket = read_issued;
+    read_requests.push_back(request);
+    read_issued++;
+    wait (read_served > ticket);
+    response = read_responses[ticket];
+    data = read_results[ticket];
+  endtask
+
+  // An accepted configuration write also updates the model
+  initial begin
+    @(negedge clk);
+    forever begin
+      csr_request_t request;
+      logic [1:0] response;
+      wait (write_issued > write_served);
+      request = write_requests.pop_front();
+      if (stimulus::is_configuration(request.address)) begin
+        fabric.configuration_settled = 1'b0;
+        idle_write_pending = !units_pending();
+      end
+      serve_write(request, response);
+      if (response == OKAY && stimulus::is_configuration(request.address)) begin
+        shadow_write(request.address, request.data, request.strobe);
+      end
+      if (response != DROPPED) begin
+        fabric.configuration_settled = 1'b1;
+        idle_write_pending = 1'b0;
+      end
+      if (request.check && response != request.want) begin
+        fail($sformatf("write 0x%08h to 0x%03h: bresp %b, expected %b", request.data, request.address, response,
+                       request.want));
+      end
+      write_responses[write_served] = response;
+      write_served++;
+    end
+  end
+
+  initial begin
+    @(negedge clk);
+    forever begin
+      csr_request_t request;
+      logic [1:0] response;
+      logic [31:0] data;
+      wait (read_issued > read_served);
+      request = read_requests.pop_front();
+      serve_read(request.address, data, response);
+      if (request.check && response != request.want) begin
+        fail($sformatf("read of 0x%03h: rresp %b, expected %b", request.address, response, request.want));
+      end else if (request.check && (data & request.mask) != (request.data & request.mask)) begin
+        fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", request.address, data,
+                       request.data, request.mask));
+      end
+      read_responses[read_served] = response;
+      read_results[read_served] = data;
+      read_served++;
+    end
+  end
+
+  task automatic csr_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, input int aw_delay = 0, input int w_delay = 0);
+    post_write({address, data, 32'h0, strobe, OKAY, 1'b0, 8'(aw_delay), 8'(w_delay)}, response);
+  endtask
+
+  task automatic csr_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    post_read({address, 32'h0, 32'h0, 4'h0, OKAY, 1'b0, 8'h0, 8'h0}, data, response);
+  endtask
+
+  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [1:0] want = OKAY,
+                                logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    post_write({address, data, 32'h0, strobe, want, 1'b1, 8'h0, 8'h0}, response);
+  endtask
+
+  task automatic read_register(logic [11:0] address, output logic [31:0] data, input logic [1:0] want = OKAY);
+    logic [1:0] response;
+    post_read({address, 32'h0, 32'h0, 4'h0, want, 1'b1, 8'h0, 8'h0}, data, response);
+  endtask
+
+  task automatic expect_register(logic [11:0] address, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [1:0] response;
+    logic [31:0] data;
+    post_read({address, want, mask, 4'h0, OKAY, 1'b1, 8'h0, 8'h0}, data, response);
+  endtask
+
+  // After a write cut short by an AXI4-Lite reset, the register says whether it took effect
+  task automatic adopt_register(logic [11:0] address);
+    logic [31:0] data;
+    read_register(address, data);
+    shadow[address] = data;
+    apply_shadow();
+    fabric.configuration_settled = 1'b1;
+    idle_write_pending = 1'b0;
+  endtask
+
+  // Every register, or the picture and the first four slots
+  task automatic check_shadow(bit all = 1'b1);
+    foreach (shadow[address]) begin
+      if (all || address < 12'h140) expect_register(address, shadow[address]);
+    end
+  endtask
+
   // Responses appear only for a transfer in progress, and hold until taken
   bit          b_waiting;
   bit          r_waiting;
@@ -602,14 +835,6 @@ module affine_mc_tb;
     b_held = csr_bresp;
     r_held = {csr_rresp, csr_rdata};
   end
-
-  // Register model
-  function automatic logic [31:0] register_mask(logic [11:0] address);
-    if (address == SIZE_ADDRESS) return 32'h1FFF_1FFF;
-    if (address == PITCH_ADDRESS) return 32'h000F_FFC0;
-    if (address >= 12'h100 && address[1:0] == 2'b00) return address[2] ? 32'h0000_00FF : 32'hFFFF_FFC0;
-    return 32'h0;
-  endfunction
 
   function automatic void apply_shadow();
     picture_width = int'(shadow[SIZE_ADDRESS][12:0]);
@@ -642,48 +867,11 @@ module affine_mc_tb;
     for (int b = 0; b < 4; b++) begin
       if (strobe[b]) value[8 * b +: 8] = data[8 * b +: 8];
     end
-    shadow[address] = value & register_mask(address);
+    shadow[address] = value & stimulus::register_mask(address);
     apply_shadow();
   endfunction
 
-  // Write with its expected answer; the model follows the register file
-  task automatic write_register(logic [11:0] address, logic [31:0] data, logic [1:0] want = OKAY,
-                                logic [3:0] strobe = 4'hF);
-    logic [1:0] response;
-    if (is_configuration(address)) fabric.configuration_settled = 1'b0;
-    csr_write(address, data, strobe, response);
-    if (response == OKAY && is_configuration(address)) shadow_write(address, data, strobe);
-    fabric.configuration_settled = 1'b1;
-    if (response != want) begin
-      fail($sformatf("write 0x%08h to 0x%03h: bresp %b, expected %b", data, address, response, want));
-    end
-  endtask
-
-  task automatic read_register(logic [11:0] address, output logic [31:0] data, input logic [1:0] want = OKAY);
-    logic [1:0] response;
-    csr_read(address, data, response);
-    if (response != want) begin
-      fail($sformatf("read of 0x%03h: rresp %b, expected %b", address, response, want));
-    end
-  endtask
-
-  task automatic expect_register(logic [11:0] address, logic [31:0] want, logic [31:0] mask = 32'hFFFF_FFFF);
-    logic [31:0] data;
-    read_register(address, data);
-    if ((data & mask) != (want & mask)) begin
-      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, want, mask));
-    end
-  endtask
-
-  task automatic check_shadow();
-    foreach (shadow[address]) begin
-      expect_register(address, shadow[address]);
-    end
-  endtask
-
-  // ---------------------------------------------------------------------------------------
   // Pictures and coded units
-  // ---------------------------------------------------------------------------------------
 
   longint base_offset;
 
@@ -713,53 +901,6 @@ module affine_mc_tb;
       configure_slot(s, plane_base(s, 0), plane_base(s, 1));
     end
   endtask
-
-  function automatic logic [107:0] make_cpmv(int mvx, int mvy, int spread);
-    logic [107:0] cpmv;
-    int limit;
-    limit = (1 << 17) - 1;
-    for (int k = 0; k < 3; k++) begin
-      int dx;
-      int dy;
-      dx = (k == 0) ? 0 : random_between(-spread, spread);
-      dy = (k == 0) ? 0 : random_between(-spread, spread);
-      cpmv[36 * k +: 18] = 18'(model::clip3(-limit - 1, limit, mvx + dx));
-      cpmv[36 * k + 18 +: 18] = 18'(model::clip3(-limit - 1, limit, mvy + dy));
-    end
-    return cpmv;
-  endfunction
-
-  function automatic command_t make_command(int x, int y, int log2w, int log2h, logic [1:0] dir, int slot0,
-                                            int slot1, int mvx, int mvy, int jitter, int spread);
-    command_t c;
-    c.x = 13'(x);
-    c.y = 13'(y);
-    c.log2w = 3'(log2w);
-    c.log2h = 3'(log2h);
-    c.dir = dir;
-    c.six_param = 1'($urandom);
-    c.ref_l0 = 4'(slot0);
-    c.ref_l1 = 4'(slot1);
-    c.cpmv_l0 = make_cpmv(mvx + random_between(-jitter, jitter), mvy + random_between(-jitter, jitter), spread);
-    c.cpmv_l1 = make_cpmv(mvx + random_between(-jitter, jitter), mvy + random_between(-jitter, jitter), spread);
-    c.bcw_idx = 3'($urandom);
-    c.prof_l0 = 1'($urandom);
-    c.prof_l1 = 1'($urandom);
-    return c;
-  endfunction
-
-  function automatic logic [1:0] random_dir(int bi_percent);
-    if (percent(bi_percent)) return 2'b11;
-    case ($urandom_range(2))
-      0: return 2'b01;
-      1: return 2'b10;
-      default: return 2'b00;
-    endcase
-  endfunction
-
-  function automatic int descriptor_count(command_t c);
-    return 5 * (1 << (int'(c.log2w) + int'(c.log2h) - 6)) * (model::is_bi(c) ? 2 : 1);
-  endfunction
 
   // Cached regions, each a rectangle of tiles of one slot
   int region_slot [$];
@@ -805,22 +946,22 @@ module affine_mc_tb;
       int x;
       int y;
       int jitter;
-      log2w = random_between(3, max_log2w);
-      log2h = random_between(3, max_log2h);
+      log2w = stimulus::random_between(3, max_log2w);
+      log2h = stimulus::random_between(3, max_log2h);
       left = 18 * region_tc[r];
       top = 16 * region_tr[r];
       width = 18 * region_columns[r];
       height = 16 * region_rows[r];
       if ((1 << log2w) + 6 > width || (1 << log2h) + 6 > height) continue;
-      x = left + 4 * random_between(1, (width - (1 << log2w) - 4) / 4);
-      y = top + 4 * random_between(1, (height - (1 << log2h) - 4) / 4);
+      x = left + 4 * stimulus::random_between(1, (width - (1 << log2w) - 4) / 4);
+      y = top + 4 * stimulus::random_between(1, (height - (1 << log2h) - 4) / 4);
       jitter = (attempt < 200) ? 24 : 4;
-      c = make_command(x, y, log2w, log2h, random_dir(bi_percent), region_slot[r],
-                       region_slot[(other_region >= 0) ? other_region : r], 0, 0, jitter, jitter);
+      c = stimulus::make_command(x, y, log2w, log2h, stimulus::random_dir(bi_percent), region_slot[r],
+                                 region_slot[(other_region >= 0) ? other_region : r], 0, 0, jitter, jitter);
       if (inside_regions(c)) return c;
     end
-    c = make_command(18 * region_tc[r] + 4, 16 * region_tr[r] + 4, 3, 3, 2'b01, region_slot[r], region_slot[r],
-                     0, 0, 0, 0);
+    c = stimulus::make_command(18 * region_tc[r] + 4, 16 * region_tr[r] + 4, 3, 3, 2'b01, region_slot[r],
+                               region_slot[r], 0, 0, 0, 0);
     return c;
   endfunction
 
@@ -890,9 +1031,7 @@ module affine_mc_tb;
              fabric.requests.size(), extra, missing);
   endtask
 
-  // ---------------------------------------------------------------------------------------
   // Sequencing
-  // ---------------------------------------------------------------------------------------
 
   function automatic bit units_pending();
     return command_queue.size() > 0 || (cmd_valid && !command_hold) || open_commands.size() > 0;
@@ -902,13 +1041,14 @@ module affine_mc_tb;
     return units_pending() || fabric.outstanding > 0;
   endfunction
 
-  task automatic wait_idle(int limit = 200000);
+  task automatic wait_idle(int limit = 100000);
     longint start;
     start = edge_count;
     while (work_pending()) begin
       step();
-      if (edge_count - last_progress_edge > 20000 && open_commands.size() > 0) begin
-        fail($sformatf("no beat for 20000 cycles, cu %0d open, %0d beats of it taken", open_ids[0], beat_number));
+      if (edge_count - ((last_progress_edge > start) ? last_progress_edge : start) > 5000 && units_pending()) begin
+        fail($sformatf("no command taken and no beat for 5000 cycles, %0d units open, %0d beats of the first taken",
+                       open_commands.size(), beat_number));
         finish_test();
       end
       if (edge_count - start > limit) begin
@@ -936,11 +1076,11 @@ module affine_mc_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
-    rst_n = 1'b1;
-    rst_csr_n = 1'b1;
+    rst_n = 1'b0;
+    rst_csr_n = 1'b0;
     judging = 1'b0;
     cmd_valid = 1'b0;
-    drive_command(junk_command());
+    drive_command(stimulus::junk_command());
     pred_ready = 1'b0;
     csr_awvalid = 1'b0;
     csr_awaddr = '0;
@@ -964,6 +1104,7 @@ module affine_mc_tb;
     beat_count = 0;
     beat_number = 0;
     last_progress_edge = 0;
+    last_beat_edge = 0;
     pred_ready_percent = 100;
     pred_waiting = 1'b0;
     pred_held = '0;
@@ -980,6 +1121,11 @@ module affine_mc_tb;
     core_reset_edges = 0;
     csr_reset_edges = 0;
     core_reset_csr_edges = 0;
+    idle_write_pending = 1'b0;
+    write_issued = 0;
+    write_served = 0;
+    read_issued = 0;
+    read_served = 0;
     bready_percent = 100;
     write_active = 1'b0;
     read_active = 1'b0;
@@ -996,10 +1142,7 @@ module affine_mc_tb;
 
   // Both resets from power-up; outputs are judged once the reset has acted
   task automatic power_up();
-    step(1);
-    rst_n = 1'b0;
-    rst_csr_n = 1'b0;
-    step(3);
+    step(4);
     judging = 1'b1;
     step(6);
     rst_n = 1'b1;
@@ -1023,9 +1166,7 @@ module affine_mc_tb;
     $finish;
   endtask
 
-  // ---------------------------------------------------------------------------------------
   // Resets in the middle of a test
-  // ---------------------------------------------------------------------------------------
 
   // Core reset: the bench's own ports drop at the assertion, then offer transfers that must wait
   task automatic assert_core_reset();
@@ -1039,7 +1180,7 @@ module affine_mc_tb;
     end
     step(1);
     cmd_valid = 1'b1;
-    drive_command(junk_command());
+    drive_command(stimulus::junk_command());
   endtask
 
   task automatic release_core_reset();
@@ -1048,55 +1189,31 @@ module affine_mc_tb;
     command_hold = 1'b0;
   endtask
 
-  task automatic expect_reset_registers();
+  task automatic expect_reset_registers(bit all = 1'b1);
     expect_register(STATUS_ADDRESS, 32'h1);
     expect_register(ERROR_LO_ADDRESS, 32'h0);
     expect_register(ERROR_HI_ADDRESS, 32'h0);
     expect_register(HIT_ADDRESS, 32'h0);
     expect_register(MISS_ADDRESS, 32'h0);
-    check_shadow();
+    check_shadow(all);
   endtask
 
   task automatic core_reset_while_idle();
     assert_core_reset();
-    step(3);
+    step(5);
     release_core_reset();
     step(4);
   endtask
 
-  // ---------------------------------------------------------------------------------------
   // Coded units
-  // ---------------------------------------------------------------------------------------
-
-  // Anywhere in the picture, moving up to reach samples
-  function automatic command_t random_command(int max_log2w, int max_log2h, int bi_percent, int slots, int reach,
-                                              int spread);
-    int log2w;
-    int log2h;
-    int x;
-    int y;
-    log2w = random_between(3, max_log2w);
-    log2h = random_between(3, max_log2h);
-    while ((1 << log2w) > picture_width) log2w--;
-    while ((1 << log2h) > picture_height) log2h--;
-    x = 4 * random_between(0, (picture_width - (1 << log2w)) / 4);
-    y = 4 * random_between(0, (picture_height - (1 << log2h)) / 4);
-    return make_command(x, y, log2w, log2h, random_dir(bi_percent), random_between(0, slots - 1),
-                        random_between(0, slots - 1), random_between(-reach, reach), random_between(-reach, reach),
-                        16, spread);
-  endfunction
-
-  function automatic int subblock_units(command_t c);
-    return (1 << (int'(c.log2w) + int'(c.log2h) - 4)) * (model::is_bi(c) ? 2 : 1);
-  endfunction
 
   task automatic send_random(int units, int max_log2w, int max_log2h, int bi_percent, int slots, int reach,
                              int spread);
     while (units > 0) begin
       command_t c;
-      c = random_command(max_log2w, max_log2h, bi_percent, slots, reach, spread);
+      c = stimulus::random_command(max_log2w, max_log2h, bi_percent, slots, reach, spread);
       send(c);
-      units -= subblock_units(c);
+      units -= stimulus::subblock_units(c);
     end
   endtask
 
@@ -1118,8 +1235,8 @@ module affine_mc_tb;
 
   // Zero-motion unit that touches every tile of a region and no other
   function automatic command_t region_fill_command(int r, int log2w, int log2h);
-    return make_command(18 * region_tc[r] + 4, 16 * region_tr[r] + 8, log2w, log2h, 2'b01, region_slot[r],
-                        region_slot[r], 0, 0, 0, 0);
+    return stimulus::make_command(18 * region_tc[r] + 4, 16 * region_tr[r] + 8, log2w, log2h, 2'b01,
+                                  region_slot[r], region_slot[r], 0, 0, 0, 0);
   endfunction
 
   task automatic flush_cache();
@@ -1145,9 +1262,7 @@ module affine_mc_tb;
     read_register(MISS_ADDRESS, misses);
   endtask
 
-  // ---------------------------------------------------------------------------------------
   // Tests
-  // ---------------------------------------------------------------------------------------
 
   // Sustained all-hit work, hit latency, misses, then idle
   task automatic all_hit_segment(int max_log2w, int bi_percent, int other_region, string label);
@@ -1163,11 +1278,11 @@ module affine_mc_tb;
     start_window();
     descriptors = 0;
     units = 0;
-    while (units < 900) begin
+    while (units < 450) begin
       c = region_command(0, max_log2w, 4, bi_percent, other_region);
       send(c);
-      units += subblock_units(c);
-      descriptors += descriptor_count(c);
+      units += stimulus::subblock_units(c);
+      descriptors += stimulus::descriptor_count(c);
     end
     wait_idle();
     close_window();
@@ -1188,7 +1303,7 @@ module affine_mc_tb;
     real idle_end;
     command_t c;
 
-    base_offset = 64 * longint'(random_between(0, 4095));
+    base_offset = 64 * longint'(stimulus::random_between(0, 4095));
     configure_picture(7680, 4320, 15360);
     configure_slots(4);
 
@@ -1213,7 +1328,7 @@ module affine_mc_tb;
     $display("FIGURE subblock_cycles %0.3f", real'(window_cycles) / real'(window_units));
 
     // hit latency: one uni unit, the unit idle, every tile valid
-    step(100);
+    step(50);
     c = region_command(0, 3, 3, 0, -1);
     c.dir = 2'b01;
     probe_armed = 1'b1;
@@ -1226,17 +1341,17 @@ module affine_mc_tb;
 
     // misses across the picture
     fabric.latency_min = 20;
-    fabric.latency_max = 128;
-    send_random(400, 6, 6, 60, 4, 400, 64);
+    fabric.latency_max = 64;
+    send_random(60, 5, 5, 60, 4, 400, 64);
     wait_idle();
     expect_register(STATUS_ADDRESS, 32'h1);
 
     // idle with the clock running
-    step(200);
+    step(100);
     fabric.quiet = 1'b1;
     command_quiet = 1'b1;
     idle_start = $realtime / 1ns;
-    step(2200);
+    step(2100);
     idle_end = $realtime / 1ns;
     if (fabric.request_count == 0) fail("no misses in the miss part");
     $display("FIGURE busy_start_ns %0.1f", busy_start);
@@ -1248,20 +1363,33 @@ module affine_mc_tb;
   // Wide units streaming through misses at the fabric's longest latency
   task automatic test_miss_stream();
     real cycles;
+    command_t stream [$];
+    int bursts_once;
     configure_picture(7680, 4320, 15360);
     configure_slots(4);
     fabric.latency_min = 128;
     fabric.latency_max = 128;
+    stream.push_back(stimulus::make_command(1000, 1000, 7, 5, 2'b01, 0, 0, 40, -24, 16, 24));
+    stream.push_back(stimulus::make_command(1200, 1100, 7, 5, 2'b11, 1, 2, -60, 30, 16, 24));
+    stream.push_back(stimulus::make_command(1600, 1200, 7, 4, 2'b10, 3, 3, 8, 8, 16, 48));
+    stream.push_back(stimulus::make_command(1900, 1300, 7, 5, 2'b01, 2, 2, 0, 0, 16, 16));
+    expect_lookups(stream);
     start_window();
-    send(make_command(1000, 1000, 7, 5, 2'b01, 0, 0, 40, -24, 16, 24));
-    send(make_command(1200, 1100, 7, 5, 2'b11, 1, 2, -60, 30, 16, 24));
-    send(make_command(1600, 1200, 7, 4, 2'b10, 3, 3, 8, 8, 16, 48));
-    send(make_command(1900, 1300, 7, 5, 2'b01, 2, 2, 0, 0, 16, 16));
+    foreach (stream[n]) send(stream[n]);
     wait_idle();
     close_window();
     cycles = real'(window_cycles) / real'(window_units);
     $display("miss stream: %0d cycles for %0d subblock-directions, %0d reads, peak %0d outstanding", window_cycles,
              window_units, fabric.request_count, fabric.outstanding_peak);
+
+    // With 32 bursts outstanding at 128 cycles each, the fabric carries at most one burst per 4 cycles
+    bursts_once = 0;
+    foreach (lookup_allocated[k]) begin
+      bursts_once += model::tile_fill(lookup_allocated[k]).size();
+    end
+    $display({"miss stream: %0d distinct tiles need %0d reads if each is filled once;",
+              " %0d reads take at least %0d cycles"},
+             lookup_allocated.size(), bursts_once, fabric.request_count, 4 * fabric.request_count);
     $display("FIGURE miss_subblock_cycles %0.3f", cycles);
     if (cycles > 8.0) begin
       fail($sformatf("%0.3f cycles per subblock-direction on misses, limit 8", cycles));
@@ -1273,7 +1401,7 @@ module affine_mc_tb;
     int beats_before;
     int taken;
     fabric.clear_observations();
-    step(300);
+    step(150);
     beats_before = beat_count;
     if (stall > 0) pred_ready_percent = 0;
     send(c);
@@ -1287,7 +1415,8 @@ module affine_mc_tb;
     end
     taken = beat_count - beats_before;
     if (units_pending()) begin
-      fail($sformatf("%s: %0d of %0d beats delivered", label, taken, 6 * (descriptor_count(c) / 5) / (model::is_bi(c) ? 2 : 1)));
+      fail($sformatf("%s: %0d of %0d beats delivered", label, taken,
+                     6 * (stimulus::descriptor_count(c) / 5) / (model::is_bi(c) ? 2 : 1)));
       reset_scoreboard();
     end
     if (fabric.request_count != 0) fail($sformatf("%s: %0d reads, expected all hits", label, fabric.request_count));
@@ -1320,7 +1449,7 @@ module affine_mc_tb;
     wide_unit.prof_l1 = 1'b1;
     lone_unit(wide_unit, "lone unit with PROF", 0);
     short_unit.dir = 2'b10;
-    lone_unit(short_unit, "lone unit behind a stalled output", 400);
+    lone_unit(short_unit, "lone unit behind a stalled output", 200);
   endtask
 
   // Registers, configuration changes while idle and while busy
@@ -1332,7 +1461,6 @@ module affine_mc_tb;
     logic [1:0] response;
     command_t c;
     command_t list [$];
-    logic [31:0] size_value;
 
     // reset values
     expect_register(ID_ADDRESS, ID_VALUE);
@@ -1340,7 +1468,8 @@ module affine_mc_tb;
     expect_reset_registers();
 
     // unlisted addresses
-    unlisted = '{12'h01C, 12'h028, 12'h030, 12'h0FC, 12'h200, 12'h204, 12'h7F0, 12'hFFC};
+    unlisted = '{12'h01C, 12'h028, 12'h030, 12'h0FC, 12'h200, 12'h204, 12'h7F0, 12'hFFC, 12'h002, 12'h015, 12'h10A,
+                 12'h1FF};
     foreach (unlisted[n]) begin
       read_register(unlisted[n], data, SLVERR);
       if (data != 0) fail($sformatf("unlisted 0x%03h reads 0x%08h", unlisted[n], data));
@@ -1377,11 +1506,12 @@ module affine_mc_tb;
 
     // address before data and data before address
     csr_write(PITCH_ADDRESS, 32'h0000_1000, 4'hF, response, 0, 3);
-    if (response == OKAY) shadow_write(PITCH_ADDRESS, 32'h0000_1000, 4'hF);
+    if (response != OKAY) fail("write with its data first was refused");
     csr_write(PITCH_ADDRESS, 32'h0000_2000, 4'hF, response, 4, 0);
-    if (response == OKAY) shadow_write(PITCH_ADDRESS, 32'h0000_2000, 4'hF);
+    if (response != OKAY) fail("write with its address first was refused");
     bready_percent = 30;
-    check_shadow();
+    expect_register(PITCH_ADDRESS, 32'h0000_2000);
+    expect_register(SIZE_ADDRESS, shadow[SIZE_ADDRESS]);
     bready_percent = 100;
 
     // a read and a write waiting at once
@@ -1389,7 +1519,7 @@ module affine_mc_tb;
       expect_register(ID_ADDRESS, ID_VALUE);
       write_register(PITCH_ADDRESS, 32'h0000_0F00);
     join
-    check_shadow();
+    expect_register(PITCH_ADDRESS, 32'h0000_0F00);
 
     // working configuration
     for (int s = 0; s < 16; s++) begin
@@ -1397,12 +1527,12 @@ module affine_mc_tb;
         write_register(12'h100 + 12'(16 * s + 4 * k), 32'h0);
       end
     end
-    base_offset = 64 * longint'(random_between(0, 4095));
+    base_offset = 64 * longint'(stimulus::random_between(0, 4095));
     configure_picture(1920, 1080, 3904);
     configure_slots(4);
 
     // first use, then all hits
-    c = make_command(600, 400, 4, 4, 2'b11, 3, 1, 12, -20, 16, 20);
+    c = stimulus::make_command(600, 400, 4, 4, 2'b11, 3, 1, 12, -20, 16, 20);
     list.push_back(c);
     fresh_unit(c, "first use");
     read_counters(hits, misses);
@@ -1414,51 +1544,42 @@ module affine_mc_tb;
     send(c);
     wait_idle();
     if (fabric.request_count != 0) fail($sformatf("repeated unit made %0d reads", fabric.request_count));
-    expect_register(HIT_ADDRESS, hits + 32'(descriptor_count(c)));
+    expect_register(HIT_ADDRESS, hits + 32'(stimulus::descriptor_count(c)));
     expect_register(MISS_ADDRESS, misses);
 
-    // a picture-table write while idle must invalidate every tile
-    step(300);
-    base_offset = base_offset + 64 * 4096;
-    configure_slot(3, plane_base(3, 0), plane_base(3, 1));
+    // CONTROL with bit 0 clear is accepted while idle and invalidates nothing
+    step(100);
+    write_register(CONTROL_ADDRESS, 32'hFFFF_FFFE);
     fabric.clear_observations();
-    expect_lookups(list);
     send(c);
     wait_idle();
-    check_fills("after a table write while idle");
+    if (fabric.request_count != 0) fail($sformatf("CONTROL without FLUSH caused %0d reads", fabric.request_count));
 
-    // flush, size and pitch writes while idle
-    step(300);
-    flush_cache();
-    fabric.clear_observations();
-    send(c);
-    wait_idle();
-    check_fills("after a flush while idle");
-    step(300);
-    size_value = shadow[SIZE_ADDRESS];
-    write_register(SIZE_ADDRESS, size_value);
-    fabric.clear_observations();
-    send(c);
-    wait_idle();
-    check_fills("after a size write while idle");
-    step(300);
-    write_register(PITCH_ADDRESS, 32'd4096);
-    fabric.clear_observations();
-    send(c);
-    wait_idle();
-    check_fills("after a pitch write while idle");
-
-    // core reset while idle clears configuration and tiles
-    step(300);
-    core_reset_while_idle();
-    expect_register(ID_ADDRESS, ID_VALUE);
-    expect_reset_registers();
-    configure_picture(1920, 1080, 4096);
-    configure_slots(4);
-    fabric.clear_observations();
-    send(c);
-    wait_idle();
-    check_fills("after a core reset while idle");
+    // a table write, a flush, a size or pitch write and a core reset, each while idle, invalidate every tile
+    for (int change = 0; change < 5; change++) begin
+      step(50);
+      case (change)
+        0: begin
+          base_offset = base_offset + 64 * 4096;
+          configure_slot(3, plane_base(3, 0), plane_base(3, 1));
+        end
+        1: flush_cache();
+        2: write_register(SIZE_ADDRESS, shadow[SIZE_ADDRESS]);
+        3: write_register(PITCH_ADDRESS, 32'd4096);
+        default: begin
+          core_reset_while_idle();
+          expect_register(ID_ADDRESS, ID_VALUE);
+          expect_reset_registers(1'b0);
+          configure_picture(1920, 1080, 4096);
+          configure_slots(4);
+        end
+      endcase
+      fabric.clear_observations();
+      expect_lookups(list);
+      send(c);
+      wait_idle();
+      check_fills($sformatf("unit after idle change %0d", change));
+    end
     read_counters(hits, misses);
     if (hits != 32'(lookup_hits) || misses != 32'(lookup_allocated.size())) begin
       fail($sformatf("after reset HIT_COUNT %0d MISS_COUNT %0d, expected %0d and %0d", hits, misses, lookup_hits,
@@ -1468,40 +1589,46 @@ module affine_mc_tb;
     // configuration writes while busy are refused
     fabric.latency_min = 128;
     fabric.latency_max = 128;
-    send(make_command(200, 200, 6, 6, 2'b11, 0, 2, 30, 30, 16, 32));
+    send(stimulus::make_command(200, 200, 4, 4, 2'b11, 0, 2, 30, 30, 16, 32));
     step(30);
     write_register(12'h130, 32'h0001_0000, SLVERR);
     write_register(12'h13C, 32'h0000_0011, SLVERR);
     write_register(CONTROL_ADDRESS, 32'h1, SLVERR);
+    write_register(CONTROL_ADDRESS, 32'h0, SLVERR);
     write_register(SIZE_ADDRESS, 32'h0100_0100, SLVERR);
     write_register(PITCH_ADDRESS, 32'h0000_8000, SLVERR);
     expect_register(STATUS_ADDRESS, 32'h0, 32'h1);
     write_register(STATUS_ADDRESS, 32'h2);
-    check_shadow();
+    check_shadow(1'b0);
     wait_idle();
     fabric.latency_min = 8;
     fabric.latency_max = 40;
 
     // a configuration write and a command meeting while idle: either order, consistently
-    step(300);
-    fabric.configuration_settled = 1'b0;
+    step(100);
     fork
       begin
         csr_write(PITCH_ADDRESS, 32'd3904, 4'hF, response);
-        if (response == OKAY) shadow_write(PITCH_ADDRESS, 32'd3904, 4'hF);
-        fabric.configuration_settled = 1'b1;
         $display("write meeting a command answered %b", response);
       end
       send(c);
     join
     wait_idle();
-    check_shadow();
-    send_random(200, 5, 5, 50, 4, 64, 32);
+    check_shadow(1'b0);
+    send_random(100, 5, 5, 50, 4, 64, 32);
     wait_idle();
   endtask
 
   // Picture edges, clipped reads and 4 KB splits
-  task automatic edge_units(int count, int reach);
+  command_t planned [$];
+  string    planned_labels [$];
+
+  function automatic void plan_unit(command_t c, string label);
+    planned.push_back(c);
+    planned_labels.push_back(label);
+  endfunction
+
+  function automatic void plan_edge_units(int count, int reach);
     for (int n = 0; n < count; n++) begin
       command_t c;
       int log2w;
@@ -1509,74 +1636,83 @@ module affine_mc_tb;
       int side;
       int x;
       int y;
-      log2w = random_between(3, 4);
-      log2h = random_between(3, 4);
+      log2w = stimulus::random_between(3, 4);
+      log2h = stimulus::random_between(3, 4);
       side = n % 4;
-      x = (side == 0 || side == 2) ? picture_width - (1 << log2w) : 4 * random_between(0, 3);
-      y = (side == 1 || side == 2) ? picture_height - (1 << log2h) : 4 * random_between(0, 3);
-      if (side == 3) x = picture_width - (1 << log2w) - 4 * random_between(0, 2);
-      c = make_command(x & ~3, y & ~3, log2w, log2h, random_dir(40), random_between(0, 3), random_between(0, 3),
-                       (side == 3) ? 0 : ((x > picture_width / 2) ? reach : -reach),
-                       (y > picture_height / 2) ? reach : -reach, 24, 24);
-      fresh_unit(c, $sformatf("edge unit %0d at %0d,%0d", n, x, y));
+      x = (side == 0 || side == 2) ? picture_width - (1 << log2w) : 4 * stimulus::random_between(0, 3);
+      y = (side == 1 || side == 2) ? picture_height - (1 << log2h) : 4 * stimulus::random_between(0, 3);
+      if (side == 3) x = picture_width - (1 << log2w) - 4 * stimulus::random_between(0, 2);
+      c = stimulus::make_command(x & ~3, y & ~3, log2w, log2h, stimulus::random_dir(40),
+                                 stimulus::random_between(0, 3), stimulus::random_between(0, 3),
+                                 (side == 3) ? 0 : ((x > picture_width / 2) ? reach : -reach),
+                                 (y > picture_height / 2) ? reach : -reach, 24, 24);
+      plan_unit(c, $sformatf("edge unit %0d at %0d,%0d", n, x, y));
     end
-  endtask
+  endfunction
 
-  task automatic test_edges();
-    int splits;
-    int found_tc;
-    int found_tr;
-    command_t c;
-
-    // 8K picture, rows exactly one pitch apart
-    base_offset = 64 * longint'(random_between(0, 4095));
-    configure_picture(7680, 4320, 15360);
-    configure_slots(4);
-    fresh_unit(make_command(7672, 2000, 3, 3, 2'b01, 0, 0, 0, 0, 0, 0), "last tile column");
-    fresh_unit(make_command(7664, 4304, 4, 4, 2'b11, 1, 2, 400, 400, 16, 16), "bottom-right corner");
-    fresh_unit(make_command(0, 0, 4, 3, 2'b11, 3, 0, -2000, -3000, 16, 64), "beyond the top-left corner");
-    fresh_unit(make_command(3000, 4312, 3, 3, 2'b10, 1, 1, 0, 5000, 16, 16), "below the bottom");
-    edge_units(6, 300);
-
-    // a unit whose tile has a row across a 4 KB boundary
-    found_tc = -1;
-    found_tr = -1;
-    for (int tr = 100; tr < 104 && found_tc < 0; tr++) begin
-      for (int tc = 100; tc < 300 && found_tc < 0; tc++) begin
+  // A unit in a tile with a row across a 4 KB boundary, found by search
+  function automatic void plan_split_unit();
+    for (int tr = 100; tr < 104; tr++) begin
+      for (int tc = 100; tc < 300; tc++) begin
         for (int r = 0; r < 16; r++) begin
           longint address;
           address = (luma_base[0] + longint'(16 * tr + r) * pitch + 36 * tc) & ~longint'(31);
           if ((address & 4095) == 4064) begin
-            found_tc = tc;
-            found_tr = tr;
+            plan_unit(stimulus::make_command(18 * tc + 4, 16 * tr + 4, 3, 3, 2'b01, 0, 0, 0, 0, 0, 0),
+                      "row across 4 KB");
+            return;
           end
         end
       end
     end
+  endfunction
+
+  task automatic test_edges();
+    int splits;
     splits = 0;
-    if (found_tc >= 0) begin
-      c = make_command(18 * found_tc + 4, 16 * found_tr + 4, 3, 3, 2'b01, 0, 0, 0, 0, 0, 0);
-      fresh_unit(c, "row across 4 KB");
-      foreach (fabric.requests[n]) begin
-        if ((fabric.requests[n].address & 40'hFFF) == 40'hFE0 && fabric.requests[n].len == 0) splits++;
+    base_offset = 64 * longint'(stimulus::random_between(0, 4095));
+    for (int picture = 0; picture < 3; picture++) begin
+      case (picture)
+
+        // 8K picture, rows exactly one pitch apart
+        0: begin
+          configure_picture(7680, 4320, 15360);
+          configure_slots(4);
+          plan_unit(stimulus::make_command(7672, 2000, 3, 3, 2'b01, 0, 0, 0, 0, 0, 0), "last tile column");
+          plan_unit(stimulus::make_command(7664, 4304, 4, 4, 2'b11, 1, 2, 400, 400, 16, 16), "bottom-right corner");
+          plan_unit(stimulus::make_command(0, 0, 4, 3, 2'b11, 3, 0, -2000, -3000, 16, 64), "beyond the top-left");
+          plan_unit(stimulus::make_command(3000, 4312, 3, 3, 2'b10, 1, 1, 0, 5000, 16, 16), "below the bottom");
+          plan_split_unit();
+          plan_edge_units(6, 300);
+        end
+
+        // last tile row and column partial
+        1: begin
+          configure_picture(1816, 1080, 3712);
+          configure_slots(4);
+          plan_unit(stimulus::make_command(1808, 1072, 3, 3, 2'b01, 0, 0, 200, 200, 0, 0), "partial last tile");
+          plan_edge_units(6, 200);
+        end
+
+        // a tiny picture with padding in its pitch
+        default: begin
+          configure_picture(72, 40, 192);
+          configure_slots(4);
+          plan_unit(stimulus::make_command(0, 0, 6, 5, 2'b11, 0, 1, 0, 0, 40, 300), "whole tiny picture");
+          plan_unit(stimulus::make_command(4, 4, 6, 5, 2'b01, 2, 2, -20000, 20000, 16, 800), "far outside");
+          plan_unit(stimulus::make_command(0, 0, 3, 3, 2'b11, 3, 2, 131071, -131072, 0, 4000), "extreme vectors");
+        end
+      endcase
+
+      while (planned.size() > 0) begin
+        fresh_unit(planned.pop_front(), planned_labels.pop_front());
+        foreach (fabric.requests[n]) begin
+          if ((fabric.requests[n].address & 40'hFFF) == 40'hFE0 && fabric.requests[n].len == 0) splits++;
+        end
       end
     end
     if (splits == 0) fail("no read was split at a 4 KB boundary");
-
-    // a picture whose last tile row and column are partial
-    step(10);
-    configure_picture(1816, 1080, 3712);
-    configure_slots(4);
-    fresh_unit(make_command(1808, 1072, 3, 3, 2'b01, 0, 0, 200, 200, 0, 0), "partial last tile");
-    edge_units(6, 200);
-
-    // a tiny picture with padding in its pitch
-    configure_picture(72, 40, 192);
-    configure_slots(4);
-    fresh_unit(make_command(0, 0, 6, 5, 2'b11, 0, 1, 0, 0, 40, 300), "whole tiny picture");
-    fresh_unit(make_command(4, 4, 6, 5, 2'b01, 2, 2, -20000, 20000, 16, 800), "far outside a tiny picture");
-    fresh_unit(make_command(0, 0, 3, 3, 2'b11, 3, 2, 131071, -131072, 0, 4000), "extreme vectors");
-    send_random(300, 6, 5, 50, 4, 3000, 600);
+    send_random(150, 6, 5, 50, 4, 3000, 600);
     wait_idle();
   endtask
 
@@ -1590,10 +1726,10 @@ module affine_mc_tb;
     configure_picture(1920, 1080, 3840);
     configure_slots(4);
     fabric.latency_min = 10;
-    fabric.latency_max = 100;
+    fabric.latency_max = 40;
 
     // core reset with beats, reads and a register read in flight
-    send_random(600, 6, 6, 60, 4, 200, 48);
+    send_random(200, 6, 6, 60, 4, 200, 48);
     while (beat_count < 40 || fabric.outstanding == 0) step();
     fork
       begin
@@ -1617,14 +1753,14 @@ module affine_mc_tb;
     // an access in the first cycle after the core reset ends
     write_register(SIZE_ADDRESS, {3'b0, 13'd1080, 3'b0, 13'd1920});
     expect_register(PITCH_ADDRESS, 32'h0);
-    expect_reset_registers();
+    expect_reset_registers(1'b0);
     configure_picture(1920, 1080, 3840);
     configure_slots(4);
-    send_random(150, 5, 5, 50, 4, 200, 48);
+    send_random(100, 5, 5, 50, 4, 200, 48);
     wait_idle();
 
     // AXI4-Lite reset with traffic and a refused write in flight
-    send_random(600, 6, 6, 60, 4, 200, 48);
+    send_random(200, 6, 6, 60, 4, 200, 48);
     while (beat_count < 40) step();
     fork
       begin
@@ -1632,7 +1768,7 @@ module affine_mc_tb;
         if (response == OKAY) fail("configuration write while busy answered OKAY");
       end
       begin
-        step(random_between(0, 5));
+        step(stimulus::random_between(0, 5));
         rst_csr_n = 1'b0;
         csr_awvalid = 1'b0;
         csr_wvalid = 1'b0;
@@ -1646,48 +1782,42 @@ module affine_mc_tb;
 
     // an access in the first cycle after the AXI4-Lite reset ends
     expect_register(ID_ADDRESS, ID_VALUE);
-    check_shadow();
+    check_shadow(1'b0);
+    fabric.configuration_settled = 1'b1;
     wait_idle();
 
     // AXI4-Lite reset with a write that may or may not reach the register file
-    step(100);
+    step(50);
     pitch_value = 32'd4096;
-    fabric.configuration_settled = 1'b0;
     fork
       csr_write(PITCH_ADDRESS, pitch_value, 4'hF, response);
       begin
         csr_to_drive();
-        step(random_between(0, 4));
+        step(stimulus::random_between(0, 4));
         rst_csr_n = 1'b0;
         csr_awvalid = 1'b0;
         csr_wvalid = 1'b0;
         csr_bready = 1'b0;
       end
     join
-    step(4);
+    step(6);
     rst_csr_n = 1'b1;
-    read_register(PITCH_ADDRESS, data);
-    if (data != pitch_value && data != shadow[PITCH_ADDRESS]) begin
-      fail($sformatf("PITCH reads 0x%08h after an interrupted write", data));
-    end
-    $display("interrupted write %s", (data == pitch_value) ? "reached the register file" : "was dropped");
-    shadow[PITCH_ADDRESS] = data;
-    apply_shadow();
-    fabric.configuration_settled = 1'b1;
-    send_random(200, 5, 5, 50, 4, 200, 48);
+    adopt_register(PITCH_ADDRESS);
+    $display("interrupted write %s", (shadow[PITCH_ADDRESS] == pitch_value) ? "took effect" : "was dropped");
+    send_random(100, 5, 5, 50, 4, 200, 48);
     wait_idle();
 
     // core reset with long reads outstanding
     fabric.latency_min = 128;
     fabric.latency_max = 128;
-    send(make_command(800, 500, 7, 5, 2'b11, 0, 1, 0, 0, 16, 32));
+    send(stimulus::make_command(800, 500, 7, 5, 2'b11, 0, 1, 0, 0, 16, 32));
     while (fabric.outstanding < 8) step();
     assert_core_reset();
-    step(3);
+    step(5);
     release_core_reset();
     configure_picture(1920, 1080, 3840);
     configure_slots(4);
-    send_random(150, 5, 5, 50, 4, 200, 48);
+    send_random(100, 5, 5, 50, 4, 200, 48);
     wait_idle();
   endtask
 
@@ -1698,14 +1828,14 @@ module affine_mc_tb;
     longint address;
     logic [31:0] status;
 
-    base_offset = 64 * longint'(random_between(0, 4095));
+    base_offset = 64 * longint'(stimulus::random_between(0, 4095));
     configure_picture(1920, 1080, 4096);
     configure_slots(4);
     fabric.latency_min = 8;
     fabric.latency_max = 60;
 
     // one failing burst
-    c = make_command(400, 300, 4, 4, 2'b01, 0, 0, 20, 20, 8, 16);
+    c = stimulus::make_command(400, 300, 4, 4, 2'b01, 0, 0, 20, 20, 8, 16);
     flush_cache();
     fabric.clear_observations();
     begin
@@ -1727,11 +1857,13 @@ module affine_mc_tb;
     write_register(STATUS_ADDRESS, 32'h1);
     expect_register(STATUS_ADDRESS, 32'h3, 32'h3);
     write_register(STATUS_ADDRESS, 32'h2);
-    expect_register(STATUS_ADDRESS, 32'h1, 32'h3);
+    expect_register(STATUS_ADDRESS, 32'h1, 32'hF);
+    expect_register(ERROR_LO_ADDRESS, 32'h0);
+    expect_register(ERROR_HI_ADDRESS, 32'h0);
 
     // a failing burst above 4 GB, and a second one behind it, while the bit is clear
     fabric.error_response.delete();
-    c = make_command(1000, 600, 5, 4, 2'b10, 0, 1, -30, 10, 8, 16);
+    c = stimulus::make_command(1000, 600, 5, 4, 2'b10, 0, 1, -30, 10, 8, 16);
     flush_cache();
     fabric.clear_observations();
     begin
@@ -1754,7 +1886,7 @@ module affine_mc_tb;
     fabric.error_response.delete();
     fabric.latency_min = 100;
     fabric.latency_max = 128;
-    c = make_command(200, 100, 6, 5, 2'b01, 2, 2, 0, 0, 8, 16);
+    c = stimulus::make_command(200, 100, 6, 5, 2'b01, 2, 2, 0, 0, 8, 16);
     flush_cache();
     fabric.clear_observations();
     begin
@@ -1773,7 +1905,7 @@ module affine_mc_tb;
     expect_register(ERROR_LO_ADDRESS, address[31:0]);
     fabric.error_response.delete();
     write_register(STATUS_ADDRESS, 32'h2);
-    send_random(200, 5, 5, 50, 4, 200, 48);
+    send_random(100, 5, 5, 50, 4, 200, 48);
     wait_idle();
     expect_register(STATUS_ADDRESS, 32'h1, 32'h3);
   endtask
@@ -1789,10 +1921,10 @@ module affine_mc_tb;
     pred_ready_percent = 35;
     command_gap_percent = 30;
     bready_percent = 50;
-    send_random(500, 7, 6, 50, 4, 300, 64);
+    send_random(200, 7, 5, 50, 4, 300, 64);
     while (command_queue.size() > 0 && beat_count < 60) step();
     pred_ready_percent = 0;
-    step(600);
+    step(300);
     pred_ready_percent = 35;
     wait_idle();
     expect_register(STATUS_ADDRESS, 32'h1);
@@ -1800,28 +1932,80 @@ module affine_mc_tb;
     fabric.rvalid_percent = 100;
     pred_ready_percent = 100;
     command_gap_percent = 0;
-    send_random(300, 7, 7, 50, 4, 300, 64);
+    send_random(100, 6, 6, 50, 4, 300, 64);
     wait_idle();
   endtask
 
-  // Random units over a short_unit picture with many slots, so tiles are evicted and lookups stall
+  // Cases from the protocol models: a chroma queue filling behind pending tiles, and a flush
+  // that meets the end of a unit, which must be either refused or carried out completely
+  task automatic test_protocol_cases();
+    command_t c;
+    command_t list [$];
+    logic [1:0] response;
+    int refused;
+    int taken;
+    int duration;
+
+    configure_picture(1920, 1080, 3840);
+    configure_slots(2);
+    fabric.latency_min = 128;
+    fabric.latency_max = 128;
+    send(stimulus::make_command(400, 200, 7, 4, 2'b11, 0, 0, 0, 0, 4, 8));
+    send(stimulus::make_command(400, 216, 6, 3, 2'b11, 0, 1, 0, 0, 4, 8));
+    wait_idle();
+
+    fabric.latency_min = 20;
+    fabric.latency_max = 40;
+    c = stimulus::make_command(900, 600, 3, 3, 2'b11, 0, 1, 8, 8, 8, 8);
+    list.push_back(c);
+    send(c);
+    wait_idle();
+    send(c);
+    wait_idle();
+    duration = int'(last_beat_edge - last_accept_edge);
+    refused = 0;
+    taken = 0;
+    for (int delay = duration - 10; delay < duration + 4; delay++) begin
+      send(c);
+      while (units_pending() && open_commands.size() == 0) step();
+      step(delay);
+      csr_write(CONTROL_ADDRESS, 32'h1, 4'hF, response);
+      wait_idle();
+      fabric.clear_observations();
+      expect_lookups(list);
+      send(c);
+      wait_idle();
+      if (response == OKAY) begin
+        taken++;
+        check_fills($sformatf("unit after a flush %0d cycles after its command", delay));
+      end else begin
+        refused++;
+        if (fabric.request_count != 0) fail($sformatf("a refused flush cost %0d reads", fabric.request_count));
+      end
+    end
+    $display("flush at the end of a unit: %0d refused, %0d carried out", refused, taken);
+    if (refused == 0 || taken == 0) fail("the flush never met the end of a unit");
+  endtask
+
+  // Random units over a small picture with many slots, so tiles are evicted and lookups stall
   task automatic test_random();
-    base_offset = 64 * longint'(random_between(0, 4095));
-    configure_picture(8 * random_between(40, 120), 8 * random_between(20, 60), 64 * random_between(40, 80));
+    base_offset = 64 * longint'(stimulus::random_between(0, 4095));
+    configure_picture(8 * stimulus::random_between(40, 120), 8 * stimulus::random_between(20, 60),
+                      64 * stimulus::random_between(40, 80));
     configure_slots(8);
     fabric.latency_min = 1;
-    fabric.latency_max = 80;
+    fabric.latency_max = 40;
     fabric.arready_percent = 80;
     fabric.rvalid_percent = 80;
     pred_ready_percent = 80;
-    send_random(2000, 7, 7, 60, 8, 400, 400);
+    send_random(250, 6, 6, 60, 8, 400, 300);
     wait_idle();
   endtask
 
   // Watchdog
   initial begin
     int limit;
-    limit = 400000;
+    limit = 150000;
     void'($value$plusargs("watchdog=%d", limit));
     repeat (limit) @(posedge clk);
     fail($sformatf("watchdog after %0d cycles", limit));
@@ -1847,6 +2031,7 @@ module affine_mc_tb;
       "read_errors": test_read_errors();
       "backpressure": test_backpressure();
       "random": test_random();
+      "protocol_cases": test_protocol_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

@@ -86,7 +86,7 @@ module frame_buffer
   function automatic void fail(string message);
     error_count++;
     if (error_count <= 40) begin
-      $display("ERROR %0t ns fabric: %s", $realtime / 1ns, message);
+      $display("ERROR %0.1f ns fabric: %s", $realtime / 1ns, message);
     end
   endfunction
 
@@ -94,30 +94,29 @@ module frame_buffer
     return $urandom_range(99) < p;
   endfunction
 
-  // Plane and row of a beat
-  function automatic bit beat_inside_planes(longint address);
+  // Every beat of a burst must hold samples of the picture row where the burst starts
+  function automatic void check_planes(burst_t burst);
+    bit found;
+    found = 1'b0;
     for (int s = 0; s < 16; s++) begin
-      if (slot_configured[s]) begin
-        for (int plane = 0; plane < 2; plane++) begin
-          longint base;
-          longint rows;
-          base = (plane == 0) ? luma_base[s] : chroma_base[s];
-          rows = (plane == 0) ? picture_height : picture_height / 2;
-          if (pitch > 0 && address >= base && address < base + rows * pitch) begin
-            if ((address - base) % pitch < 2 * picture_width) return 1'b1;
+      for (int plane = 0; plane < 2; plane++) begin
+        longint base;
+        longint rows;
+        longint offset;
+        if (!slot_configured[s] || pitch <= 0) continue;
+        base = (plane == 0) ? luma_base[s] : chroma_base[s];
+        rows = (plane == 0) ? picture_height : picture_height / 2;
+        offset = longint'(burst.address) - base;
+        if (offset >= 0 && offset < rows * pitch) begin
+          found = 1'b1;
+          if (offset % pitch + 32 * int'(burst.len) >= 2 * longint'(picture_width)) begin
+            fail($sformatf("burst 0x%010h len %0d runs past the end of its row", burst.address, burst.len));
           end
         end
       end
     end
-    return 1'b0;
-  endfunction
-
-  function automatic void check_planes(burst_t burst);
-    for (int b = 0; b <= int'(burst.len); b++) begin
-      if (!beat_inside_planes(longint'(burst.address) + 32 * b)) begin
-        fail($sformatf("beat %0d of burst 0x%010h len %0d lies outside every configured row", b, burst.address,
-                       burst.len));
-      end
+    if (!found) begin
+      fail($sformatf("burst 0x%010h len %0d lies outside every configured plane", burst.address, burst.len));
     end
   endfunction
 
@@ -210,7 +209,7 @@ module frame_buffer
     end
 
     // Address channel
-    ar_taken = rst_n && mem_arvalid && mem_arready;
+    ar_taken = judging && rst_n && mem_arvalid && mem_arready;
     if (judging && rst_n) begin
       if (mem_arsize !== 3'd5 || mem_arburst !== 2'b01) begin
         fail($sformatf("arsize %0d arburst %0d", mem_arsize, mem_arburst));
@@ -239,12 +238,12 @@ module frame_buffer
       end
       reads.push_back(read);
     end
-    ar_waiting = rst_n && mem_arvalid && !mem_arready;
+    ar_waiting = judging && rst_n && mem_arvalid && !mem_arready;
     ar_held.address = mem_araddr;
     ar_held.len = mem_arlen;
 
     // Data channel
-    r_taken = rst_n && mem_rvalid && mem_rready;
+    r_taken = judging && rst_n && mem_rvalid && mem_rready;
     if (r_taken) begin
       if (mem_rresp[1] && !error_seen) begin
         error_seen = 1'b1;
