@@ -72,6 +72,16 @@ beside this file explain the runs that changed the flow.
      -
      - 19,486 (56.2%)
      -
+   * - place-4
+     - 9ebb7a5
+     - placement
+     - 0.0
+     - 0.0
+     -
+     -
+     -
+     - 19,174 (56.0%)
+     - this table
    * - cts-1
      - working tree
      - clock tree
@@ -83,7 +93,7 @@ beside this file explain the runs that changed the flow.
      - place-3 plus 3,026 hold buffers
      - Clock tree: first try
 
-The picture ``place.png`` is the placement of place-3, drawn by ``scripts/layout_image.py``
+The picture ``place.png`` is the placement of place-4, drawn by ``scripts/layout_image.py``
 from the object list that the placement stage writes. Each unit has its own colour, the macros
 are dark grey and the soft blockages over the pin channels are hatched red.
 
@@ -92,3 +102,10 @@ In place-3, 144,133 cells were synthesized (19,549 flops after flattening) and t
 worst in vector derivation (``row_sum``), and the placement stage's timing repair closed it
 by resizing 44 cells, 33 of them to a faster Vt (29 SLVT cells in all). ``make ci-flow`` took 17 minutes from an empty build folder and
 ``make place`` 33 minutes, both with six threads.
+
+place-4 is ``make place`` on commit 9ebb7a5, the first with the luma rows streaming into
+PROF. Synthesis gave 142,171 cells and the core was 249.3 x 155.5 um at 53.0%. After the
+placement stage's repair there were 138,954 cells, 11 of them SLVT, and no failing endpoint
+at the slow corner with ideal clocks. The least slack per unit was +5.7 ps in vector
+derivation (``column`` to ``group_sum``) and +20.5 ps from ``mem_arready`` into the fill
+engine; every other unit had at least 45 ps. cts-1 ran on place-3, before that commit.
