@@ -60,8 +60,8 @@ The design is not signed off. These items are open:
   then fail; the bench must place that case on a legal position.
 - Mutants and coverage are not in CI yet. A merged line and branch coverage build of the
   bench gave 85.9% of lines and 94.2% of branches before the last RTL changes.
-- The flow ends at placement. Clock tree, routing, GDS, the hand-off views, the full
-  `signoff run`, the scan shift simulation, the four-state reset simulation, the idle power
+- The flow is closed through placement. The clock tree has had one trial run (below);
+  routing, GDS, the hand-off views, `make signoff`, the full `signoff run`, the scan shift simulation, the four-state reset simulation, the idle power
   ratio and the kit-update ECO are not run. Icarus rejects several units (loop indices into
   multi-dimensional packed arrays, and an elaboration crash on `ref_fill`), so the four-state
   simulation will need either those forms rewritten or a netlist run.
