@@ -155,9 +155,9 @@ $(FLOW_DIR)/eco.inputs: $(FLOW_DIR)/route.odb $(FLOW_DIR)/eco_setup.swaps $(ECO_
 $(FLOW_DIR)/eco.swaps: $(FLOW_DIR)/eco.inputs
 	CORNERS=fast ECO_EARLIER="eco_setup.swaps" ECO_TARGET=eco.swaps $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
 
-# final database, netlist, parasitics: the routed database with the ECO's swaps
-FINAL_SOURCE ?= route.odb
-FINAL_SWAPS ?= eco_setup.swaps eco.swaps
+# final database, netlist, parasitics: the routed ECO's database, which holds the Vt swaps too
+FINAL_SOURCE ?= eco_route.odb
+FINAL_SWAPS ?=
 $(FLOW_DIR)/final.inputs: private STAGE_SETTINGS = FINAL_SOURCE=$(FINAL_SOURCE) FINAL_SWAPS=$(FINAL_SWAPS)
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/$(FINAL_SOURCE) $(addprefix $(FLOW_DIR)/,$(FINAL_SWAPS)) flow/platform.tcl \
   flow/final.tcl flow/eco_swaps.tcl FORCE

@@ -30,7 +30,7 @@ check-banned: $(KIT_DIR)/banned_cells.txt
 # touched.
 ECO_DIR ?= build/flow_eco
 KIT_ENV = KIT_RC=$(KIT_DIR)/setRC.tcl KIT_RULES=$(KIT_DIR)/rcx_patterns.rules KIT_BANNED=$(KIT_DIR)/banned_cells.txt
-KIT_SCRIPTS := eco/kit_edits.tcl flow/platform.tcl flow/eco_route.tcl flow/eco.tcl flow/eco_swaps.tcl \
+KIT_SCRIPTS := eco/kit_edits.tcl flow/platform.tcl flow/eco_route.tcl flow/eco_place.tcl flow/eco.tcl flow/eco_swaps.tcl \
   flow/final.tcl constraints/func.sdc
 
 .PHONY: eco-kit eco-kit-gds
@@ -45,9 +45,22 @@ $(ECO_DIR)/lib/fakeregfile_128x64.lib: $(SRAM_LIB)
 $(ECO_DIR)/kit_route.inputs: $(FLOW_DIR)/final.odb $(KIT_FILES) $(KIT_SCRIPTS) FORCE
 	$(content_stamp)
 
-$(ECO_DIR)/kit_route.odb: $(ECO_DIR)/kit_route.inputs $(ECO_DIR)/lib/fakeregfile_128x64.lib
-	CORNERS=slow FLOW_DIR=$(ECO_DIR) $(KIT_ENV) ECO_SOURCE=$(FLOW_DIR)/final.odb ECO_EDITS=eco/kit_edits.tcl \
-	  ECO_TARGET=$@ $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_DIR)/kit_route.log
+# The edits and their placement in one session, the detailed route in another that holds no
+# timing data, at the routed ECO's pinned thread count; a route that stops on pins without
+# access lists their nets, which the next attempt routes again too (flow/eco_route.tcl).
+$(ECO_DIR)/kit_route_placed.odb: $(ECO_DIR)/kit_route.inputs $(ECO_DIR)/lib/fakeregfile_128x64.lib
+	rm -f $(ECO_DIR)/kit_route_access_nets.txt
+	ECO_STEP=place CORNERS=slow FLOW_DIR=$(ECO_DIR) $(KIT_ENV) ECO_SOURCE=$(FLOW_DIR)/final.odb \
+	  ECO_EDITS=eco/kit_edits.tcl ECO_TARGET=$(ECO_DIR)/kit_route.odb \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(ECO_DIR)/kit_place.log
+
+$(ECO_DIR)/kit_route.odb: $(ECO_DIR)/kit_route_placed.odb
+	for attempt in 1 2 3 4; do \
+	  ECO_STEP=route CORNERS=slow FLOW_DIR=$(ECO_DIR) $(KIT_ENV) ECO_TARGET=$@ \
+	    openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl 2>&1 | \
+	    tee $(ECO_DIR)/kit_route_$$attempt.log && exit 0; \
+	  grep -q 'run again' $(ECO_DIR)/kit_route_$$attempt.log || exit 1; \
+	done; exit 1
 
 $(ECO_DIR)/kit_setup.swaps: $(ECO_DIR)/kit_route.odb
 	CORNERS=slow FLOW_DIR=$(ECO_DIR) $(KIT_ENV) ECO_DATABASE=$< ECO_EARLIER="" ECO_TARGET=kit_setup.swaps \
@@ -69,3 +82,17 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.def $(FLOW_DIR)/klayout.lyt
 	  -rd in_files="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_DIR)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_DIR)/gds.log
+
+# hand-off views of the ECO database, as make views writes them for the frozen design: GDS,
+# LEF, Liberty per corner (one corner a session, from the ECO's SPEF of the kit update's
+# extraction rules), netlist, SPEF and SDC
+ECO_VIEWS := $(ECO_DIR)/views
+
+.PHONY: eco-views
+
+eco-views: $(ECO_VIEWS)/affine_mc_slow.lib $(ECO_VIEWS)/affine_mc_fast.lib $(ECO_DIR)/final.gds
+	cp $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(ECO_VIEWS)/
+
+$(ECO_VIEWS)/affine_mc_%.lib: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/views.tcl constraints/func.sdc
+	CORNERS=$* FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_DIR)/views_$*.log

@@ -43,9 +43,11 @@ foreach inst [$block getInsts] {
   }
   odb::dbInst_destroy $inst
 
+  # The new net is named apart from the new cell: a net and an instance of one name make the
+  # SPEF's internal nodes (NAME:N) read as pins of the instance.
   set first [odb::dbInst_create $block $first_master ${name}_split]
   set second [odb::dbInst_create $block $second_master $name]
-  set middle [odb::dbNet_create $block ${name}_split]
+  set middle [odb::dbNet_create $block ${name}_mid]
   foreach pin {A1 A2 B1 B2} {
     [$first findITerm $pin] connect [dict get $nets $pin]
   }

@@ -121,6 +121,12 @@ dict for {name pins} $pins_after {
   }
   lappend rerouted $name
 }
+# An earlier session of the stage (ECO_PRIOR_NETS) has taken the wires of its nets already.
+if {[info exists ::env(ECO_PRIOR_NETS)]} {
+  set input [open $::env(ECO_PRIOR_NETS)]
+  set rerouted [lsort -unique [concat $rerouted [split [string trim [read $input]] "\n"]]]
+  close $input
+}
 set output [open ${target}_nets.txt w]
 puts $output [join [lsort $rerouted] "\n"]
 close $output

@@ -5,6 +5,9 @@ ECO_ROUTE_SWAPS ?= eco_setup.swaps eco.swaps
 ECO_ROUTE_SCRIPTS := flow/platform.tcl flow/eco_route.tcl flow/eco_place.tcl flow/eco_swaps.tcl \
   flow/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
 ECO_ROUTE_CHECKS := func_slow func_fast shift_slow shift_fast
+# The routing session runs alone: it holds about the memory of a full route, and its thread
+# count is pinned, since the router's result depends on it.
+ECO_ROUTE_THREADS ?= 14
 
 .PHONY: eco-route eco-route-gds eco-route-timing
 
@@ -18,24 +21,40 @@ $(FLOW_DIR)/eco_route.inputs: $(FLOW_DIR)/route.odb $(addprefix $(FLOW_DIR)/,$(E
 	$(content_stamp)
 
 # extraction of the source, which the timing session writes when its SPEF is missing
-$(FLOW_DIR)/eco_source.spef: $(FLOW_DIR)/eco_route.inputs
+$(FLOW_DIR)/eco_source.spef: $(FLOW_DIR)/route.odb $(addprefix $(FLOW_DIR)/,$(ECO_ROUTE_SWAPS)) \
+  flow/eco_timing.tcl flow/platform.tcl
 	rm -f $@
 	CORNERS=slow TIMING_MODE=func TIMING_DATABASE=$(FLOW_DIR)/route.odb \
 	  TIMING_SWAPS="$(addprefix $(FLOW_DIR)/,$(ECO_ROUTE_SWAPS))" TIMING_SPEF=$@ \
 	  $(OPENROAD) flow/eco_timing.tcl 2>&1 | tee $(FLOW_DIR)/eco_source_spef.log
 
-# The stage edits at the fast corner, where the shift mode's hold misses are worst, and routes in
-# a session of its own, which holds no parasitics.
-$(FLOW_DIR)/eco_route_placed.odb: $(FLOW_DIR)/eco_route.inputs $(FLOW_DIR)/eco_source.spef
+# The stage edits in two sessions, at the fast corner and then at the slow one, and routes in a
+# session of its own, which holds no parasitics. One corner a session: with both loaded, the csr
+# clock, generated at its gate, took the slow latency at the fast corner too (worst hold
+# -127.2 ps against sign-off's -13.6). Edits at FF alone left one scan input 0.4 ps short of
+# hold at SS and a scan connection with a 331 ps edge there (eco-3's first try). The second
+# session reads the source's extraction, which no longer fits the nets that the first changed;
+# it leaves their slew alone and routes them too.
+$(FLOW_DIR)/eco_route_fast_placed.odb: $(FLOW_DIR)/eco_route.inputs $(FLOW_DIR)/eco_source.spef
 	ECO_STEP=place CORNERS=fast ECO_SOURCE=$(FLOW_DIR)/route.odb \
 	  ECO_SWAPS="$(addprefix $(FLOW_DIR)/,$(ECO_ROUTE_SWAPS))" ECO_SOURCE_SPEF=$(FLOW_DIR)/eco_source.spef \
-	  ECO_EDITS=$(ECO_ROUTE_EDITS) ECO_TARGET=$(FLOW_DIR)/eco_route.odb \
-	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/eco_place.log
+	  ECO_EDITS=$(ECO_ROUTE_EDITS) ECO_TARGET=$(FLOW_DIR)/eco_route_fast.odb \
+	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/eco_place_fast.log
 
-# The router takes about the memory of a full route; glibc's arenas are held to two.
+$(FLOW_DIR)/eco_route_placed.odb: $(FLOW_DIR)/eco_route_fast_placed.odb
+	rm -f $(FLOW_DIR)/eco_route_access_nets.txt
+	ECO_STEP=place CORNERS=slow ECO_SOURCE=$< ECO_SOURCE_SPEF=$(FLOW_DIR)/eco_source.spef \
+	  ECO_PRIOR_NETS=$(FLOW_DIR)/eco_route_fast_nets.txt ECO_EDITS=$(ECO_ROUTE_EDITS) \
+	  ECO_TARGET=$(FLOW_DIR)/eco_route.odb $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/eco_place.log
+
+# A run that stops on pins without access lists their nets, which the next run routes again too.
 $(FLOW_DIR)/eco_route.odb: $(FLOW_DIR)/eco_route_placed.odb
-	ECO_STEP=route CORNERS=fast ECO_TARGET=$@ MALLOC_ARENA_MAX=2 \
-	  $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $(FLOW_DIR)/eco_route.log
+	for attempt in 1 2 3 4; do \
+	  ECO_STEP=route CORNERS=fast ECO_TARGET=$@ \
+	    openroad -exit -no_init -no_splash -threads $(ECO_ROUTE_THREADS) flow/eco_route.tcl 2>&1 | \
+	    tee $(FLOW_DIR)/eco_route_$$attempt.log && exit 0; \
+	  grep -q 'run again' $(FLOW_DIR)/eco_route_$$attempt.log || exit 1; \
+	done; exit 1
 
 $(FLOW_DIR)/eco_route.def: $(FLOW_DIR)/eco_route.odb
 

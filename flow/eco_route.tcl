@@ -23,58 +23,100 @@ if {$step eq "route"} {
   }
 }
 
+# pins without access
+# The router can stop with DRT-1231 on a pin of an untouched net, whose old wire meets the pin
+# where no access point of this run lies (eco-1: u_csr.luma_base[18]/SE, with no new cell near).
+# Such nets are listed, and the next run of this step takes their wires off too. A retry in the
+# same session kept 26 GB of the failed attempt, so each retry is a session of its own.
+set access_list ${target}_access_nets.txt
+set access_nets {}
+if {[file exists $access_list]} {
+  set input [open $access_list]
+  set access_nets [split [string trim [read $input]] "\n"]
+  close $input
+  foreach name $access_nets {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco route: [llength $access_nets] nets from $access_list lose their wires too"
+}
+
 # detailed route
-# The router keeps the wires of every net that still has them and routes the rest. Its first
-# passes still sweep the whole die and take every old wire into their workers, so the run needs
-# about the memory of a full route (eco-1: 31 GB a seventh of the way into the first pass).
-# It can stop with DRT-1231 on a pin of an untouched net, whose old wire meets the pin where no
-# access point of this run lies (eco-1: u_csr.luma_base[18]/SE, with no new cell near). Such a
-# net loses its wires too and the router starts again, as often as it names new pins. A
-# violation left after its iterations stops the stage.
+# The router's own schedule sweeps the whole die three times before it turns to its markers,
+# since its first three iterations rip up everything (on a routed database, only the nets
+# without wires). Each sweep takes about the time and memory of a full route (eco-1's database:
+# 41 GB a fifth of the way into the first). The stage runs the schedule step by step instead:
+# one sweep that routes the nets without wires, then the router's repair iterations, which
+# visit only the regions around markers. The repair steps are the router's default schedule from
+# its fourth iteration on, with each rip-up of everything turned into a rip-up near markers, so
+# that no step reroutes untouched nets across the die. Costs are in the router's units: 8 for a
+# route shape, 32 for a marker. Ripup modes: 0 markers, 2 near markers, 3 nets without wires.
+set sweep {7 0 3 8 0 8 0.95 3 1}
+set repairs {
+  {7  0 8   8  32  16 0.95 0 0} {7 -1 8   8  32  16 0.95 0 0} {7 -2 8   8  32  16 0.95 0 0}
+  {7 -3 8   8  32  16 0.95 0 0} {7 -4 8   8  32  16 0.95 0 0} {7 -5 8   8  32  16 0.95 0 0}
+  {7 -6 8   8  32  16 0.95 0 0} {7  0 8  16  32  24 0.95 0 0} {7 -1 8  16  32  24 0.95 0 0}
+  {7 -2 8  16  32  24 0.95 0 0} {7 -3 8  16  32  24 0.95 0 0} {7 -4 8  16  32  24 0.95 0 0}
+  {7 -5 8  16  32  32 0.95 0 0} {7 -6 8  16  32  32 0.95 0 0} {7 -3 8   8  32  32 0.95 2 0}
+  {7  0 8  32  32  32 0.95 0 0} {7 -1 8  32  32  32 0.95 0 0} {7 -2 8  32  32  80 0.95 0 0}
+  {7 -3 8  32  32  80 0.95 0 0} {7 -4 8  32  32  80 0.95 0 0} {7 -5 8   8  32  80 0.95 2 0}
+  {7 -6 8  32  32  80 0.95 0 0} {5 -2 8   8  32  80 0.95 2 0} {7  0 8  64  64  80 0.95 0 0}
+  {7 -1 8  64  64  80 0.95 0 0} {7 -2 8  64  64  80 0.95 0 0} {7 -3 8  64  64  80 0.95 0 0}
+  {7 -4 8   8  32 400 0.95 2 0} {7 -5 8  64  64 400 0.95 0 0} {7 -6 8  64  64 400 0.95 0 0}
+  {3 -1 8   8  32 400 0.95 2 0} {7  0 8 128 128 400 0.95 0 0} {7 -1 8 128 128 400 0.95 0 0}
+  {7 -2 8 128 128 400 0.95 0 0} {7 -3 8   8  32 400 0.95 2 0} {7 -4 8 128 128 400 0.95 0 0}
+  {7 -5 8 128 128 400 0.95 0 0} {7 -6 8 128 128 800 0.99 0 0}
+}
 set_routing_layers -signal M2-M7 -clock M4-M7
 set drc_report ${target}_drc.rpt
 file delete -force $drc_report
-set access_nets {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -single_step_dr -output_drc $drc_report -verbose 1
+  drt::detailed_route_step_drt {*}$sweep
+  puts "eco route: [detailed_route_num_drvs] markers after the sweep"
+  set step 0
+  foreach repair $repairs {
+    if {[detailed_route_num_drvs] == 0} {
+      break
+    }
+    incr step
+    drt::detailed_route_step_drt {*}$repair
+    puts "eco route: [detailed_route_num_drvs] markers after repair step $step"
   }
+  drt::step_end
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
   set new_nets {}
   foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
     set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend access_nets [$net getName]
+    if {[lsearch -exact $access_nets [$net getName]] < 0} {
       lappend new_nets [$net getName]
     }
   }
-  if {![llength $new_nets] || $attempt >= 8} {
-    error "eco route: detailed routing stopped: $message"
+  if {[llength $new_nets]} {
+    set output [open $access_list a]
+    puts $output [join [lsort -unique $new_nets] "\n"]
+    close $output
+    error "eco route: pins without access on [llength $new_nets] nets, now listed in $access_list: run again"
   }
-  puts "eco route: attempt $attempt stopped on pins without access; these nets lose their wires too: $new_nets"
+  error "eco route: detailed routing stopped: $message"
 }
-set rerouted [concat $rerouted $access_nets]
+set violations [detailed_route_num_drvs]
+if {$violations != 0} {
+  error "eco route: $violations routing violations are left after [llength $repairs] repair steps"
+}
+
+set rerouted [lsort -unique [concat $rerouted $access_nets]]
 set output [open ${target}_nets.txt w]
-puts $output [join [lsort $rerouted] "\n"]
+puts $output [join $rerouted "\n"]
 close $output
 puts "eco route: [llength $rerouted] nets routed again, [llength $access_nets] of them for pin access"
-if {![file exists $drc_report]} {
-error "eco route: the router wrote no violation report"
-}
-set input [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $input]]
-close $input
-if {$violations > 0} {
-error "eco route: $violations routing violations are left, listed in $drc_report"
-}
 check_antennas
 
 # filler cells, as in the route stage

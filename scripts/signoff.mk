@@ -1,5 +1,9 @@
-# Sign-off of affine_mc: the signoff command, then the project's own checks on the final layout
+# Sign-off of affine_mc: the signoff command, then the project's own checks on the final layout.
+# make signoff-eco runs the same for the kit-update ECO (affine_mc_eco), with two checks more.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_CONFIG ?= signoff/affine_mc.toml
+POWER_BUSY ?= scripts/power_busy.toml
+POWER_IDLE ?= scripts/power_idle.toml
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 OWN_DIR ?= build/signoff/own
@@ -8,16 +12,17 @@ FINAL_NETLIST ?= $(FLOW_DIR)/final.v
 FINAL_GDS ?= $(FLOW_DIR)/final.gds
 OWN_OPENROAD := timeout 1800 openroad -exit -no_init -no_splash -threads 1
 POWER_CORNER := $(shell sed -n '/^\[power\]/,/^\[/s/^corner *= *"\(.*\)"/\1/p' signoff/affine_mc.limits.toml)
-OWN_CHECKS := floorplan slvt_share scan_shift reset_known idle_power
+OWN_CHECKS ?= floorplan slvt_share scan_shift reset_known idle_power
+ECO_OWN_CHECKS := floorplan slvt_share scan_shift reset_known idle_power banned eco_changes
 
-.PHONY: signoff own-checks $(addprefix own-,$(OWN_CHECKS))
+.PHONY: signoff signoff-eco own-checks $(addprefix own-,$(ECO_OWN_CHECKS))
 
 # Every own check runs even when signoff or another check fails, and the target fails at the
 # end if any of them did. Each check leaves NAME.log, and NAME.pass only when it passed.
 signoff: $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) $(SRAM_LIB)
 	rm -rf $(OWN_DIR)
 	mkdir -p $(OWN_DIR)
-	signoff run signoff/affine_mc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(OWN_DIR)/signoff.log; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(OWN_DIR)/signoff.log; \
 	  echo $$? > $(OWN_DIR)/signoff.status
 	-$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k --no-print-directory own-checks
 	@grep -h -E '^(ok|MISS) ' $(addprefix $(OWN_DIR)/,$(addsuffix .log,$(OWN_CHECKS))) > $(OWN_DIR)/summary.txt || true
@@ -30,6 +35,28 @@ signoff: $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) $(SRAM_LIB)
 	exit $$failed
 
 own-checks: $(addprefix own-,$(OWN_CHECKS))
+
+# The ECO's database, netlist and GDS, its own configuration and power runs, and its own folder.
+# Sign-off writes build/signoff/affine_mc_eco, whose frozen check gives the changed instances.
+signoff-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.gds
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff SIGNOFF_CONFIG=signoff/affine_mc_eco.toml \
+	  FINAL_DB=$(ECO_DIR)/final.odb FINAL_NETLIST=$(ECO_DIR)/final.v FINAL_GDS=$(ECO_DIR)/final.gds \
+	  OWN_DIR=build/signoff/own-eco POWER_BUSY=scripts/power_busy_eco.toml \
+	  POWER_IDLE=scripts/power_idle_eco.toml OWN_CHECKS="$(ECO_OWN_CHECKS)"
+
+# no banned cell in the netlist (eco/README.rst)
+own-banned: $(KIT_DIR)/banned_cells.txt
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/banned.pass
+	python3 scripts/check_banned.py $(FINAL_NETLIST) --banned $< 2>&1 | tee $(OWN_DIR)/banned.log
+	touch $(OWN_DIR)/banned.pass
+
+# the ECO's changed instances and nets, from sign-off's frozen check
+own-eco_changes:
+	@mkdir -p $(OWN_DIR)
+	@rm -f $(OWN_DIR)/eco_changes.pass
+	python3 scripts/eco_changes.py build/signoff/affine_mc_eco/report.json 2>&1 | tee $(OWN_DIR)/eco_changes.log
+	touch $(OWN_DIR)/eco_changes.pass
 
 # starting utilization, outline, pin sides, macros, chains and supplies on the final database
 own-floorplan:
@@ -70,12 +97,12 @@ own-reset_known: $(OWN_DIR)/netlist_tb.vvp
 	touch $(OWN_DIR)/reset_known.pass
 
 # idle power ratio from two signoff power runs, each over one window of the workload
-# These runs read the final files that signoff/affine_mc.toml names, whatever FINAL_DB says.
+# These runs read the final files that their configuration names, whatever FINAL_DB says.
 own-idle_power:
 	@mkdir -p $(OWN_DIR)
 	@rm -f $(OWN_DIR)/idle_power.pass
-	-signoff run scripts/power_busy.toml --only power -j $(SIGNOFF_JOBS) --out $(OWN_DIR)/power_busy
-	-signoff run scripts/power_idle.toml --only power -j $(SIGNOFF_JOBS) --out $(OWN_DIR)/power_idle
+	-signoff run $(POWER_BUSY) --only power -j $(SIGNOFF_JOBS) --out $(OWN_DIR)/power_busy
+	-signoff run $(POWER_IDLE) --only power -j $(SIGNOFF_JOBS) --out $(OWN_DIR)/power_idle
 	tclsh scripts/idle_power_ratio.tcl $(OWN_DIR)/power_busy/report.json $(OWN_DIR)/power_idle/report.json \
 	  $(POWER_CORNER) 2>&1 | tee $(OWN_DIR)/idle_power.log
 	touch $(OWN_DIR)/idle_power.pass
