@@ -298,11 +298,13 @@ and weakness. Each was taken at its cause in the flow or the bench for the secon
      - The routed ECO stops in the resizer (RSZ-0074, EST-0104), and done by hand it
        re-routes the whole design and crashes.
      - high
-     - Open. A routed ECO stage (``flow/eco_place.tcl``, ``flow/eco_route.tcl``) removes the
-       fillers, routes globally in incremental mode, locks unchanged cells around detailed
-       placement, destroys wires only on nets whose pins changed or moved, and routes those
-       again. It has not yet completed a detailed route.
-     - not yet covered
+     - Fixed in the flow. The routed ECO stage (``flow/eco_place.tcl``,
+       ``flow/eco_route.tcl``) removes the fillers, routes globally in incremental mode, makes
+       its edits with odb in one session a corner, locks unchanged cells around detailed
+       placement, takes the wires off only nets whose pins changed or moved, and routes them
+       in a session of its own: one sweep for the nets without wires, then the router's repair
+       iterations.
+     - eco-3 (``runs/eco_routed.rst``): 113 nets routed again to 0 markers in 31 minutes
    * - 24
      - The bench almost never sets base-address bits 18 to 26, and the stall-recovery check
        has 3 cycles of margin.
@@ -311,3 +313,47 @@ and weakness. Each was taken at its cause in the flow or the bench for the secon
        planes and checks every read address and the error address. ``test=lone_cu`` holds
        the pace after a stall to the read bound of 5n - 3 cycles for n subblocks.
      - ``test=edges``; ``test=lone_cu``
+
+Findings from the records of the second layout
+==============================================
+
+eco-2's sign-off showed two more misses, and the first try of its routed ECO showed a third
+weakness. Each was fixed on the routed database by the ECO stage; the causes in the earlier
+stages are written down for the next full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 25
+     - Four to six ``scan_in`` ports miss hold at their chain's first flop by up to 13.6 ps
+       at SS, because those flops sit on late leaves and hold was repaired at FF alone after
+       the tree.
+     - high
+     - Fixed by the routed ECO, which adds hold buffers on inputs under 5 ps at FF and then
+       at SS. The flow's hold repair after the tree still runs at FF alone.
+     - eco-3 (``runs/eco_routed.rst``) and sign-off ``slack``
+   * - 26
+     - One BUFx10 drives 97 loads in ``u_prof`` with up to 372 ps of slew against 320, and a
+       flop's QN drives a scan connection with 331 ps at SS, because the flow's last
+       design-rule repair comes before the global route's setup repair and the routed slew
+       was not checked.
+     - medium
+     - Fixed by the routed ECO: a twin of a buffer takes half of the loads, and a BUFx4
+       beside any other driver takes the farther half. The flow's order of repairs is
+       unchanged.
+     - eco-3 and sign-off ``electrical``
+   * - 27
+     - New cells named like their nets: OpenSTA read the SPEF's internal nodes of such a net
+       (``NAME:N``) as pins of the instance and dropped them, so the timing of those nets
+       lost wire capacitance.
+     - medium
+     - Fixed in the ECO scripts: every new net is named apart from its cell, in the closure
+       edits and in the kit update's edits.
+     - eco-3's SPEF read without STA-1652 on the new nets
+

@@ -71,3 +71,45 @@ instance and dropped them (STA-1652). New nets are now named apart from their ce
 These led to the stage as it stands: a second edit session at SS, a buffer beside a
 multi-input driver for slew, distinct net names, and new buffer names that count on from the
 ones a port has.
+
+eco-3: the stage as committed (8e8591b)
+=======================================
+
+``make final`` on commit 8e8591b ran the stage from eco-2's extraction:
+
+=====================  ==========================================================================
+Session                Edits
+=====================  ==========================================================================
+edits at FF            51 hold buffers on 50 inputs (the six failing ``scan_in`` ports, 40
+                       AXI4-Lite inputs timed as in shift, four command inputs), the split of
+                       ``net16815`` (48 and 49 loads); 52 cells, 104 nets
+edits at SS            4 hold buffers (``scan_in[8]``, ``scan_in[14]``, ``mem_rresp[0]``,
+                       ``cmd_y[12]``); a BUFx4 beside the QN of ``u_luma_align.rows[154]``,
+                       which keeps one load and passes the far scan input to the buffer;
+                       5 cells, 113 nets in all
+=====================  ==========================================================================
+
+=====================  =========  ==========  ====================================
+Route step             Time       Markers     Memory (14 threads)
+=====================  =========  ==========  ====================================
+pin access             4 min 16   -
+sweep (new nets)       12 min 44  240
+repair step 1          11 min 16  46
+repair step 2          1 min 31   0           46.9 GB peak for the session
+=====================  =========  ==========  ====================================
+
+The legalizer moved only the new cells (at most 3.4 um in the first session). The final stage
+read the SPEF back at SS: +27.0 ps of setup and +5.8 ps of hold. Sessions on the same SPEF, one
+corner and mode each, read:
+
+============  ==============  ==============  ==============
+Mode          SS              TT              FF
+============  ==============  ==============  ==============
+func setup    +27.0 ps        +157.9 ps       +216.7 ps
+func hold     +5.8 ps         +3.4 ps         +4.4 ps
+shift hold    +37.4 ps        +24.1 ps        +15.6 ps
+============  ==============  ==============  ==============
+
+None reported a pin over its slew or capacitance limit. The shift figures here are the flow's:
+OpenSTA passes no edge through a clock gate held open by its test enable, so the flow's shift
+session leaves the gated registers untimed, and sign-off's shift timing is the judge.

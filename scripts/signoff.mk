@@ -4,6 +4,9 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIG ?= signoff/affine_mc.toml
 POWER_BUSY ?= scripts/power_busy.toml
 POWER_IDLE ?= scripts/power_idle.toml
+# the ECO's folders, as eco/eco.mk names them (that file is read after this one)
+ECO_DIR ?= build/flow_eco
+KIT_DIR ?= build/kit_update
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_FLAGS ?=
 OWN_DIR ?= build/signoff/own
