@@ -68,3 +68,24 @@ Test
 
 In ``test_mode`` every clock gate is open and both reset synchronizers pass their port through.
 Sixteen scan chains run from ``scan_in`` to ``scan_out`` at 100 MHz with ``scan_en`` high.
+
+Hand-off views
+==============
+
+``make views`` writes the views of the frozen design into ``build/flow/views`` and ``make
+eco-views`` those of the kit-update ECO into ``build/flow_eco/views``: the GDS, an abstract LEF,
+a Liberty timing view for the slow and the fast corner, the netlist, the SPEF and the SDC of
+both modes. Each Liberty view is written in a session with its corner alone, from the
+functional SDC without its driving cells, so that a top level reads the block's own clock
+latency and hold margin. The ECO's views come from its SPEF, extracted with the kit update's
+rules. After the kit update, integrate the ECO's views.
+
+Kit update
+==========
+
+The kit update bans every cell of the weakest drive and every AOI or OAI gate with five or more
+inputs, and raises the unit wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7. The block
+takes it by ECO on its frozen routed database (``eco/README.rst``): 126 five-input AOI221 gates
+became an AO22 and a NOR2 each, their nets were routed again, and 94 cells moved to SLVT to
+keep setup at SS under the new capacitance. Ports, pins, pin order, the outline and the macros
+stay as they were, and the port budgets above are unchanged.

@@ -156,24 +156,81 @@ alone costs 8.2 ps of setup at SS, within the 20 ps reserve, before any banned c
 replaced. The extra load slows the short data paths as well, and hold improves slightly. The shift-mode hold misses on the
 AXI4-Lite inputs remain.
 
-The frozen database now comes from eco-2 (RTL of commit 0f87251). Its netlist holds 126 banned
-instances, 125 ``AOI221x1_ASAP7_75t_L`` and one ``AOI221x1_ASAP7_75t_SL`` (``make check-banned
-BANNED_NETLIST=build/flow/final.v``).
+The frozen database now comes from eco-3, the routed closure ECO of eco-2 (RTL of commit
+0f87251; ``runs/eco_routed.rst``). Its netlist holds 152,146 instances, 126 of them banned: 125
+``AOI221x1_ASAP7_75t_L`` and one ``AOI221x1_ASAP7_75t_SL`` (``make check-banned
+BANNED_NETLIST=build/flow/final.v``, which reports the miss and exits with 1).
 
 The ECO
 =======
 
-``make eco-kit`` runs the ECO into ``build/flow_eco``. ``eco/kit_edits.tcl``, sourced by the
-routed ECO stage, sets every banned cell dont-use and splits each banned AOI221 into an AO22
-and a NOR2 of the same Vt, the NOR2 driving the old output net (an OAI221 would become an OA22
-and a NAND2). The stage then places the new cells with every other cell locked and routes the
-changed nets again. Vt swaps follow for setup at SS and for hold at FF under the new RC and
-rules, and the final stage writes the database, netlist, SPEF and GDS.
+``make eco-kit`` runs the ECO into ``build/flow_eco``:
 
-Not done
-========
+1. ``eco/kit_edits.tcl``, sourced by the routed ECO stage (``flow/eco_route.tcl``) on the
+   frozen ``final.odb``, sets every banned cell dont-use and splits each banned AOI221 into an
+   AO22 and a NOR2 of the same Vt, the NOR2 keeping the instance name and driving the old
+   output net (an OAI221 would become an OA22 and a NAND2). The new cells are placed with every
+   other cell locked, and the changed nets lose their wires.
+2. A routing session of its own routes those nets: one sweep for the nets without wires, then
+   the router's repair iterations.
+3. Vt swaps for setup at SS and for hold at FF, timed with the kit update's layer RC and
+   extraction rules (``flow/eco.tcl``).
+4. The final stage writes the database, netlist, SPEF (kit rules) and GDS.
 
-The split was tried on eco-2's database in a session without routing: all 126 banned
-instances were replaced and none remained. The ECO has not run as a whole, because the routed
-ECO stage has not yet completed a detailed route, so ``signoff/affine_mc_eco.toml`` has only run
-its ``lock`` check. The scaled ``setRC.tcl`` has not been read by a flow stage yet.
+Run kit-1, on commit 8e8591b from eco-3's final database:
+
+==============================  ==================================================================
+Step                            Result
+==============================  ==================================================================
+edits                           126 AOI221x1 replaced by 126 AO22x1 and 126 NOR2x1; 784 nets to
+                                route again
+detailed route, 14 threads      pin access 3 min 26; sweep 12 min 6 (904 markers); repair steps
+                                13 min 45 (251), 47 s (3) and 1 s (0); 46.8 GB peak
+setup at SS, kit RC             +7.0 ps after the edits; 94 cells swapped to SLVT: +25.1 ps
+hold at FF, kit RC              +4.1 ps, no swap
+final, SS                       +25.1 ps setup, +8.3 ps hold
+banned cells                    0 of 152,272 instances (``scripts/check_banned.py``)
+==============================  ==================================================================
+
+``make signoff-eco`` runs ``signoff/affine_mc_eco.toml`` and the own checks on the ECO's
+database: floorplan, SLVT share, scan shift, four-state reset, idle power ratio, no banned cell
+and the changed instances from sign-off's frozen check (``scripts/eco_changes.py``).
+
+Sign-off of the ECO
+===================
+
+``make signoff-eco`` on kit-1 (commit a67227b; the run wrote ``build/signoff/affine_mc_eco``)
+passed 29 checks, with antenna, rebuilt, levels and faults not applicable, and ended SIGNOFF
+FAIL on ``record`` alone, because ``runs/signoff.csv`` had no row for ``affine_mc_eco``.
+Among the checks:
+
+=============================  ==================================================================
+Check                          Result
+=============================  ==================================================================
+frozen                         0 changes to ports, pins, pin order and outline
+slack, setup (func)            +24.8 / +149.9 / +216.7 ps at SS / TT / FF
+slack, hold (func, shift)      +17.6 / +8.9 / +3.1 ps and +19.3 / +9.0 / +3.1 ps
+electrical                     0 pins over; worst slew 294 ps at SS (limit 320)
+clocks                         31.5 ps clock slew at TT; 41.8 ps port skew at SS (limit 50)
+equiv                          every output and register of the ECO proved equal to the frozen
+                               layout netlist, with scan enable and test mode low
+rtl                            PASS; 20,275 of 20,355 registers proved, the rest on random runs
+lvs, drc, routing              PASS; 0 opens, 0 shorts, 0 routing violations
+power, ir                      72.1 mW at SS under the workload; 2.28% (VDD), 2.22% (VSS)
+=============================  ==================================================================
+
+The changed instances, from the frozen check (``scripts/eco_changes.py``):
+
+===============  =====  ==================================================================
+Figure           kit-1  What they are
+===============  =====  ==================================================================
+cells_added      126    the AO22 half of each split (``NAME_split``)
+cells_removed    0      each NOR2 keeps its AOI221's name
+cells_resized    217    126 AOI221 that became NOR2, and 91 setup swaps to SLVT
+cells_moved      126    the 126 NOR2 gates, the only old names that the ECO's placement left
+                        unlocked
+nets_rerouted    1,462  784 nets that lost their wires, and neighbours that the router's
+                        repair steps routed again
+===============  =====  ==================================================================
+
+The other three setup swaps went to new AO22 cells, which count as added.

@@ -224,11 +224,32 @@ explain the runs that changed the flow.
      - route-3's wires; sign-off drc PASS
      - 152,080 cells, 450 SLVT; 172,828 fill
      - Routing and sign-off: second full pass
+   * - eco-3
+     - a67227b
+     - route-3 with eco-2's Vt swaps and the routed ECO; GDS, views, whole sign-off: SIGNOFF PASS
+     - 27.0
+     - 0.0
+     - +1.25 (FF), +14.7 (SS); +1.18 in shift at FF
+     - 0
+     - 0 router markers after the ECO's route; sign-off drc PASS
+     - 152,137 cells, 450 SLVT
+     - Routed ECO: closure of eco-2
+   * - kit-1
+     - 8e8591b
+     - the kit-update ECO on eco-3; GDS, views, sign-off of affine_mc_eco
+     - 24.8
+     - 0.0
+     - +3.1 (FF), +17.6 (SS); +3.1 in shift at FF
+     - 0
+     - 0 router markers after the ECO's route; sign-off drc PASS
+     - 152,263 cells, 545 SLVT
+     - eco/README.rst, The ECO
 
-The picture ``route.png`` is the GDS of route-3 (M3 to M7 of the top cell), drawn by
-``scripts/gds_image.py``; eco-2 swaps Vt only and has the same wires. ``signoff.csv`` is
-generated: ``signoff run --record`` wrote it in the whole sign-off of eco-2, and later runs'
-``record`` check holds their main figures to it within 2%. The picture ``place.png`` is the placement of place-4, drawn by ``scripts/layout_image.py``
+The picture ``route.png`` is the GDS of eco-3 (M3 to M7 of the top cell), drawn by
+``scripts/gds_image.py``, and ``eco_kit.png`` that of kit-1. eco-2 swapped Vt only and had
+route-3's wires. ``signoff.csv`` is generated: ``signoff run --record`` wrote it in the whole
+sign-off of eco-3, and later runs' ``record`` check holds their main figures to it within 2%.
+The picture ``place.png`` is the placement of place-4, drawn by ``scripts/layout_image.py``
 from the object list that the placement stage writes. Each unit has its own colour, the macros
 are dark grey and the soft blockages over the pin channels are hatched red.
 
