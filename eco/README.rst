@@ -201,8 +201,10 @@ Sign-off of the ECO
 
 ``make signoff-eco`` on kit-1 (commit a67227b; the run wrote ``build/signoff/affine_mc_eco``)
 passed 29 checks, with antenna, rebuilt, levels and faults not applicable, and ended SIGNOFF
-FAIL on ``record`` alone, because ``runs/signoff.csv`` had no row for ``affine_mc_eco``.
-Among the checks:
+FAIL on ``record`` alone, because ``runs/signoff.csv`` had no row for ``affine_mc_eco``. A
+whole ``signoff run signoff/affine_mc_eco.toml --record`` on commit 3d6ac5f then wrote the rows
+and gave SIGNOFF PASS (29 checks pass; antenna, rebuilt, levels, faults and record not
+applicable). Among the checks of the first run:
 
 =============================  ==================================================================
 Check                          Result

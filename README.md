@@ -10,45 +10,48 @@ level on ASAP7 at 1.0 GHz with nine `fakeregfile_128x64` macros.
 
 ![Routed design](runs/route.png)
 
-The picture is the GDS of run route-3 (`runs/README.rst`), drawn by `scripts/gds_image.py`:
-wires and straps on M3 to M7 of the top cell, with M2 and the M8/M9 mesh left out. The macro
-row lies along the north edge. eco-2, the last layout, has the same wires: its ECO swaps Vt
-flavours only.
+The picture is the GDS of eco-3, the signed-off frozen design (`runs/README.rst`), drawn by
+`scripts/gds_image.py`: wires and straps on M3 to M7 of the top cell, with M2 and the M8/M9
+mesh left out. The macro row lies along the north edge. `runs/eco_kit.png` is the same view of
+the kit-update ECO.
 
 ## Targets and results
 
-The frozen design's figures come from the whole `make signoff` run of eco-2 on commit 8089a24
-(RTL of commit 0f87251), where "eco-2, sign-off" or "own check" is named, and from the flow
-runs named otherwise (`runs/README.rst`). The kit-update ECO (`affine_mc_eco`) has not run yet;
-its column gives what was measured towards it.
+The frozen design's figures come from the whole `make signoff` of eco-3 (commit a67227b, RTL of
+commit 0f87251): `signoff run --record` (SIGNOFF PASS) and the own checks. The kit-update ECO's
+figures come from `make signoff-eco` of kit-1, run beside it on the same commit; its only
+failing check was `record`, for want of a row, and a whole `signoff run --record` of
+`affine_mc_eco` on commit 3d6ac5f then gave SIGNOFF PASS. All ran on this machine's build of
+the flow, from the stages built earlier, not from a clean checkout.
 
-| Target (specification) | Limit | Frozen design, measured | Run | Status | Kit-update ECO |
-|---|---|---|---|---|---|
-| Throughput on hits, all-hit uni and bi workload | at most 6.0 cycles per subblock-direction | 5.0 | eco-2, bench `test=workload` | met | same RTL |
-| Uni hit latency, command to first beat | at most 28 cycles | 26 | eco-2, bench `test=workload` | met | same RTL |
-| Miss streaming at 128 cycles of fabric latency | at most 8 cycles per subblock-direction | 7.375 (stream), 7.156 (128x128 bi unit) | eco-2, bench `test=miss_stream` | met | same RTL |
-| Every beat against the reference model | all runs | 12 runs, 0 mismatches | eco-2, bench | met | same RTL |
-| Line and branch coverage | at least 90% | 100% of lines, 99.885% of branches | eco-2, sign-off | met, checked in CI | same RTL |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | eco-2, sign-off | met; three survivors, see below | same RTL |
-| Synthesized cells | sign-off ceiling 153,000 (estimate 51,000) | 148,370 (133,530 without buffers and ties) | eco-2, sign-off `size` | met; 2.9 times the estimate | not run |
-| Outline | die at most 40,670 um2, 1.6:1 | die 253.584 x 160.380 um (40,670 um2), core 1.597:1 | eco-2, sign-off `goals` and own check | met | kept by `[frozen]`; not run |
-| Starting utilization | 53% | 54.85% of the frozen core | place-8, own check | open, in `signoff/pending` | |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | no failing endpoint | +27.0 ps (func), +7,060 ps (shift) | eco-2, sign-off | met | not run; eco-1 read +17.5 ps with the new RC alone |
-| Hold at every corner | no failing endpoint | 4 to 6 scan_in ports: -12.7 / -9.3 / -9.8 ps at SS / TT / FF (func), -13.6 / -9.3 / -9.9 ps (shift); every other endpoint met | eco-2, sign-off | open, in `signoff/pending` | not run |
-| Setup reserve for the kit update | at least 20 ps at SS | +27.0 ps | eco-2, sign-off | met | |
-| Registers on port paths | within 50 ps of the mean clock arrival (5% of the period) | 39.2 ps at SS | eco-2, sign-off `clocks` | met | not run |
-| Clock pin slew | at most 60 ps at TT | 30.1 ps | eco-2, sign-off `clocks` | met | not run |
-| SLVT share | at most 25% of cells | 450 of 152,080 cells (0.30%) | eco-2, own check | met | not run |
-| Electrical (slew, capacitance, fanout) | Liberty and SDC limits | 39 to 46 pins of one 97-load net over the 320 ps slew limit (worst 372 ps at FF) | eco-2, sign-off | open, in `signoff/pending` | not run |
-| Routing | no overflow, no router marker | 0 overflow, 0 router markers after 7 iterations | route-3; sign-off `routing` and `drc` PASS on eco-2 | met | not run |
-| Scan shift through 16 chains | every chain shifts | 16 chains of 1,264 to 1,265 flops, all 20,233 scan flops | eco-2 netlist, own check | met | not run |
-| Four-state reset | no control output unknown after reset | 10 of 10 known | eco-2 netlist, own check | met | not run |
-| Static IR drop | at most 2.5% per rail | 2.28% (VDD), 2.22% (VSS) | eco-2, sign-off | met | not run |
-| Idle power | at most 15% of cell power under the workload, at SS | 4.8% (2.884 mW idle over 60.477 mW busy, standard cells) | eco-2, own check (two windowed sign-off power runs) | met | not run |
-| LVS, equivalence, crossings, grid, macros, placement | sign-off | PASS | eco-2, sign-off | met | not run |
-| DRC, gate-level simulation, power, SDC, constrained, exceptions, goals | sign-off | PASS (gatesim 24 of 24, 71.8 mW at SS) | eco-2, sign-off | met | not run |
-| Final netlist against the RTL | sign-off `rtl` | PASS with no register listed as retimed; 20,277 of 20,355 registers proved, the rest on random runs | eco-2, sign-off | met | |
-| Banned cells (kit update) | none | 126 AOI221x1 in the frozen netlist | eco-2 netlist, `scripts/check_banned.py` | to be replaced by the ECO | not run |
+| Target (specification) | Limit | Frozen design (eco-3) | Kit-update ECO (kit-1) | Status |
+|---|---|---|---|---|
+| Throughput on hits, all-hit uni and bi workload | at most 6.0 cycles per subblock-direction | 5.0 | same RTL | met |
+| Uni hit latency, command to first beat | at most 28 cycles | 26 | same RTL | met |
+| Miss streaming at 128 cycles of fabric latency | at most 8 cycles per subblock-direction | 7.375 (stream), 7.156 (128x128 bi unit) | same RTL | met |
+| Every beat against the reference model | all runs | 12 runs, 0 mismatches | same RTL | met |
+| Line and branch coverage | at least 90% | 100% of lines, 99.885% of branches | same RTL | met, checked in CI |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | same RTL | met; three survivors, see below |
+| Synthesized cells | sign-off ceiling 153,000 (estimate 51,000) | 148,370 (133,530 without buffers and ties) | 152,137 in the frozen layout netlist, which stands for synthesis (134,068 without buffers and ties) | met; 2.9 times the estimate |
+| Outline | die at most 40,670 um2, 1.6:1 | die 253.584 x 160.380 um (40,670 um2), core 1.597:1 | kept: 40,670 um2 | met |
+| Starting utilization | 53% | 54.85% of the frozen core | | open, in `signoff/pending` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | no failing endpoint | +27.0 ps (func), +7,061 ps (shift) | +24.8 ps (func), +7,043 ps (shift) | met |
+| Hold at every corner | no failing endpoint | +14.7 / +6.2 / +1.25 ps at SS / TT / FF (func); +16.4 / +6.3 / +1.18 ps (shift) | +17.6 / +8.9 / +3.1 ps (func); +19.3 / +9.0 / +3.1 ps (shift) | met |
+| Setup reserve for the kit update | at least 20 ps at SS | +27.0 ps | used: +24.8 ps left | met |
+| Registers on port paths | within 50 ps of the mean clock arrival | 39.4 ps at SS | 41.8 ps at SS | met |
+| Clock pin slew | at most 60 ps at TT | 30.3 ps | 31.5 ps | met |
+| SLVT share | at most 25% of cells | 450 of 152,137 cells (0.30%) | 545 of 152,263 cells (0.36%) | met |
+| Electrical (slew, capacitance) | Liberty and SDC limits | 0 pins over; worst slew 283 ps against 320 | 0 pins over; worst slew 294 ps | met |
+| Routing | no overflow, no router marker | 0 opens, 0 violations, 0 shorts | 0 opens, 0 violations, 0 shorts | met |
+| Scan shift through 16 chains | every chain shifts | 16 chains of 1,264 to 1,265 flops, all 20,233 scan flops | 16 chains, all 20,233 scan flops | met |
+| Four-state reset | no control output unknown after reset | 10 of 10 known | 10 of 10 known | met |
+| Static IR drop | at most 2.5% per rail | 2.28% (VDD), 2.22% (VSS) | 2.28% (VDD), 2.22% (VSS) | met |
+| Power at SS under the workload | sign-off | 71.8 mW | 72.1 mW | met |
+| Idle power | at most 15% of cell power under the workload, at SS | 4.8% (2.885 mW idle over 60.479 mW busy, standard cells) | 4.7% (2.895 mW over 60.957 mW) | met |
+| LVS, DRC, equivalence, crossings, grid, macros, placement, gate-level simulation, SDC | sign-off | PASS (gatesim 24 of 24) | PASS (gatesim 24 of 24) | met |
+| Final netlist against the RTL | sign-off `rtl` | PASS, no register listed as retimed; 20,277 of 20,355 registers proved, the rest on random runs | PASS; 20,275 of 20,355 registers proved | met |
+| Banned cells (kit update) | none | 126 AOI221x1 (the ECO's input) | 0 of 152,272 instances | met in the ECO |
+| Ports, pins, pin order, outline kept by the ECO | sign-off `[frozen]` | | 0 changes to ports, pins, pin order and outline | met |
 
 ## Status
 
@@ -58,44 +61,40 @@ self-checking top-level bench (twelve runs, written from the specification indep
 the RTL) matches every output beat with the reference model. The Murphi models of the tile
 protocol pass, and eleven deliberately broken variants each fail (`make model`, outside CI).
 
-The design is not signed off. The last layout is eco-2: route-3 (placed, clock tree, routed,
-filled) with a Vt-only ECO, streamed to GDS, with the hand-off views built and one whole
-`make signoff` run on it (`runs/route_second.rst`). It ends SIGNOFF FAIL: 26 checks pass, among
-them lvs, drc, routing, equiv, rtl, clocks, goals, gatesim, crossings, power and ir. Two are
-not met:
+Closed:
 
-- slack (open, listed): four to six `scan_in` ports miss hold at the first flop of their chain
-  by up to 13.6 ps (`scan_in` 0, 3, 8, 9, 10 and 12). Each port counts from the mean arrival of
-  `clk`, and its first flop sits on a late leaf, the worst in the `luma_align` tree about 75 ps
-  after the mean. Hold was repaired at FF alone after the tree, where that skew is smaller, and
-  the Vt-only ECO cannot add the hold buffers. The
-  AXI4-Lite inputs, which missed by 25 ps in shift on eco-1, now meet hold in both modes.
-- electrical (failed, not listed when the run started, listed now): one buffer drives 97 loads
-  in `u_prof` with up to 372 ps of slew against 320. The flow's last design-rule repair comes
-  before the global route's setup repair, and the routed slew is not checked in the flow.
-- The floorplan own check lists the starting utilization of 54.85% against 53%. The queues of
-  48 and 12 that meet the miss-streaming goal grew the cells after the outline was frozen at
-  53%, and the outline goal keeps the core. The two targets cannot both be met with this RTL;
-  the floorplan check reports the miss and passes because it is listed.
+- The frozen design `affine_mc` is signed off: eco-3 gives SIGNOFF PASS (28 checks pass, the
+  rest not applicable) and passes the own checks. eco-3 is route-3 with eco-2's Vt swaps and a
+  routed ECO (`runs/eco_routed.rst`): 55 hold buffers on inputs that were short of hold at FF
+  or SS (among them the six `scan_in` ports that eco-2 missed by up to 13.6 ps), a twin of the
+  BUFx10 that drove 97 loads in `u_prof`, and a buffer on a scan connection over the slew
+  limit at SS. The routed ECO edits at FF and then at SS, one corner a session, and routes the
+  113 changed nets with one sweep for the nets without wires and the router's repair
+  iterations (31 minutes, 46.9 GB at 14 threads).
+- The kit update is taken by ECO (kit-1, `eco/README.rst`) on eco-3's database: 126 AOI221x1
+  became an AO22 and a NOR2 each, 784 nets were routed again, and 94 cells moved to SLVT under
+  the new capacitance. `affine_mc_eco` gives SIGNOFF PASS (29 checks pass, the rest not
+  applicable; `signoff run --record` on commit 3d6ac5f) and passes the own checks, with no
+  banned cell left. The frozen check finds no change to ports, pins, pin order or outline, and
+  counts 126 cells added, 217 resized, 126 moved and 1,462 nets routed again. The ECO's
+  hand-off views are built (`make eco-views`).
 
-Other open points:
+Open and weak points:
 
-- The routed ECO stage (`flow/eco_place.tcl`, `flow/eco_route.tcl`, `flow/eco_route.mk`) that
-  the last misses and the kit update need is written but has not yet completed a detailed
-  route on any database. It is not part of `make signoff`.
-- The kit update is derived (`make kit-update`: 105 banned cells, scaled layer RC and
-  extraction rules; `eco/README.rst`), its sign-off configuration `signoff/affine_mc_eco.toml`
-  and own checks are in place, and `eco/kit_edits.tcl` replaces each banned AOI221 by an AO22
-  and a NOR2 (126 in eco-2's netlist, tried on the database without routing). The ECO itself
-  (`make eco-kit`) has not run, so `affine_mc_eco` has no sign-off, and there is no release.
-- The shift-mode hold stage after the tree now times the gated registers (75 buffers in
-  route-3), with test mode and scan enable free, since OpenSTA passes no edge through a clock
-  gate whose test enable is held at 1.
-- Hold repair after the tree inserted 6,441 buffers (9,304 in cts-4); 4,554 still serve scan
-  inputs, because the chain order inside a tree is fixed before the tree and follows place,
-  not leaf.
-- Global-route layer adjustments moved demand onto M4 to M6, but detailed routing still takes
-  1 h 40 min (route-1: 1 h 43 min).
+- Starting utilization: the floorplan own check lists 54.85% of the frozen core against 53%.
+  The queues of 48 and 12 that meet the miss-streaming goal grew the cells after the outline
+  was frozen at 53%, and the outline goal keeps the core. The two targets cannot both be met
+  with this RTL; the check reports the miss and passes because it is listed.
+- The last misses were mended on the routed database, not at their causes: the flow repairs
+  hold after the tree at FF alone, and its last design-rule repair comes before the global
+  route's setup repair. A full rerun of the flow reproduces route-3 and then relies on the
+  routed ECO. Hold at FF is thin (+1.2 ps).
+- The sign-off runs above used this machine's build of the stages; `make signoff` from a clean
+  checkout, which rebuilds every stage (about five hours), has not been run.
+- Hold repair after the tree inserted 6,441 buffers; 4,554 serve scan inputs, because the
+  chain order inside a tree is fixed before the tree and follows place, not leaf.
+- Detailed routing of the whole design takes 1 h 40 min and 45 GB; the routed ECO needs about
+  47 GB at 14 threads, the whole machine.
 - Three mutants survive: two change nothing at the ports (a decode of an unreachable window
   offset in `luma_align`, and `csr.ack` without its core reset). The third, in the stage-free
   term of `luma_interp`, acts only when the interpolator's output row is held with its vertical
@@ -105,8 +104,8 @@ Other open points:
 - Bench: the race that the reset fix removes cannot be shown in simulation and rests on the
   structure that sign-off's crossings check reads. The bench does not read the tiles' pin
   counts, which the specification bounds at 62 of 63 (design review, finding 16).
-  `test=edges` now sets each of base bits 18 to 26 and every pitch bit, and `test=lone_cu`
-  holds the pace after a stall to its read bound of 5n - 3 cycles, with no margin.
+  `test=lone_cu` holds the pace after a stall to its read bound of 5n - 3 cycles, with no
+  margin.
 - The size is 2.9 times the estimate; leaf clock gates on the large register groups are not in
   the RTL.
 - Icarus rejects several units, so the four-state reset check runs on the netlist.
@@ -147,12 +146,12 @@ under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for `make model`.
 | Command | What it does |
 |---|---|
 | `make test` | the CI checks: `signoff run signoff/affine_mc.toml --only lock,design,bench,coverage`, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco`, `final`, `gds` | the flow stages, each saving a database under `build/flow/` (the ECO saves lists of Vt swaps, which the final stage applies to the routed database); a stage reruns when the content of its inputs changes; OpenROAD runs with `THREADS` (8) threads |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco`, `eco-route`, `final`, `gds` | the flow stages, each saving a database under `build/flow/` (the Vt ECO saves lists of swaps; the routed ECO, `flow/eco_route.mk`, applies them to the routed database, edits at FF and then SS, and routes the changed nets); a stage reruns when the content of its inputs changes; OpenROAD runs with `THREADS` (8) threads, and the routed ECO's detailed route with `ECO_ROUTE_THREADS` (14), alone on the machine (about 47 GB) |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC |
-| `make signoff` | the whole `signoff run` and then the project's own checks, from a clean checkout |
+| `make signoff` | the whole `signoff run` of `affine_mc` and then the project's own checks |
+| `make signoff-eco` | the same for the kit-update ECO (`affine_mc_eco`), with two more own checks: no banned cell, and the changed instances from sign-off's frozen check |
 | `make clock-report-STAGE` | clock latency and skew of a stage's database at each corner |
 | `make model` | the protocol models (outside CI) |
 | `make kit-update` | the kit update derived from the installed platform into `build/kit_update/`: banned cells, scaled layer RC and extraction rules (`eco/README.rst`) |
 | `make check-banned BANNED_NETLIST=...` | fails if a netlist uses a banned cell |
-| `make eco-kit`, `make eco-kit-gds` | the kit-update ECO on the frozen database into `build/flow_eco/` (written, not yet run) |
-| `make eco-route` | the routed ECO on `build/flow/route.odb` with `flow/eco_closure_edits.tcl` (written, not yet run through detailed routing) |
+| `make eco-kit`, `make eco-kit-gds`, `make eco-views` | the kit-update ECO on the frozen database into `build/flow_eco/`, its GDS and its hand-off views |
