@@ -133,6 +133,8 @@ of the change in the design review (finding 16). The bench changes since the fre
 | `signoff/` | sign-off configuration, the locked limits and the list of open items |
 | `doc/` | specification with floorplan and clocking, ports and registers, integration notes, design review |
 | `runs/` | run table, run records, pictures and report excerpts |
+| `eco/` | the kit-update ECO: the script that derives the update from the installed platform, the edits, the make rules and their notes |
+| `tests/` | inputs that the project's own checks are tried on (`tests/cases/`) |
 
 ## Tools
 
