@@ -185,7 +185,7 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(FLOW_DIR)/klayout.lyt
 
 # hand-off views: GDS, LEF, Liberty per corner (one corner a session), netlist, SPEF, SDC
 VIEWS := $(FLOW_DIR)/views
-views: $(VIEWS)/affine_mc_slow.lib $(VIEWS)/affine_mc_fast.lib $(FLOW_DIR)/final.gds
+views: $(VIEWS)/affine_mc_slow.lib $(VIEWS)/affine_mc_typical.lib $(VIEWS)/affine_mc_fast.lib $(FLOW_DIR)/final.gds
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 

@@ -74,7 +74,7 @@ Hand-off views
 
 ``make views`` writes the views of the frozen design into ``build/flow/views`` and ``make
 eco-views`` those of the kit-update ECO into ``build/flow_eco/views``: the GDS, an abstract LEF,
-a Liberty timing view for the slow and the fast corner, the netlist, the SPEF and the SDC of
+a Liberty timing view for each corner (slow, typical and fast), the netlist, the SPEF and the SDC of
 both modes. Each Liberty view is written in a session with its corner alone, from the
 functional SDC without its driving cells, so that a top level reads the block's own clock
 latency and hold margin. The ECO's views come from its SPEF, extracted with the kit update's

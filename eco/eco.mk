@@ -90,7 +90,7 @@ ECO_VIEWS := $(ECO_DIR)/views
 
 .PHONY: eco-views
 
-eco-views: $(ECO_VIEWS)/affine_mc_slow.lib $(ECO_VIEWS)/affine_mc_fast.lib $(ECO_DIR)/final.gds
+eco-views: $(ECO_VIEWS)/affine_mc_slow.lib $(ECO_VIEWS)/affine_mc_typical.lib $(ECO_VIEWS)/affine_mc_fast.lib $(ECO_DIR)/final.gds
 	cp $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(ECO_VIEWS)/
 

@@ -1,5 +1,7 @@
-# Sign-off of affine_mc: the signoff command, then the project's own checks on the final layout.
-# make signoff-eco runs the same for the kit-update ECO (affine_mc_eco), with two checks more.
+# Sign-off of both levels: make signoff builds and signs off the frozen design (affine_mc) and
+# then the kit-update ECO (affine_mc_eco); make signoff-frozen and make signoff-eco run one each.
+# Each is the signoff command, then the project's own checks on that layout; the ECO has two
+# checks more.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_CONFIG ?= signoff/affine_mc.toml
 POWER_BUSY ?= scripts/power_busy.toml
@@ -18,11 +20,24 @@ POWER_CORNER := $(shell sed -n '/^\[power\]/,/^\[/s/^corner *= *"\(.*\)"/\1/p' s
 OWN_CHECKS ?= floorplan slvt_share scan_shift reset_known idle_power
 ECO_OWN_CHECKS := floorplan slvt_share scan_shift reset_known idle_power banned eco_changes
 
-.PHONY: signoff signoff-eco own-checks $(addprefix own-,$(ECO_OWN_CHECKS))
+.PHONY: signoff signoff-frozen signoff-eco signoff-one own-checks $(addprefix own-,$(ECO_OWN_CHECKS))
+
+# The ECO starts from the frozen database, so the two run in turn; the ECO runs even when the
+# frozen level's sign-off fails, and the target fails if either did.
+signoff:
+	@frozen=0; eco=0; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-frozen || frozen=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-eco || eco=1; \
+	echo "make signoff: affine_mc $$([ $$frozen = 0 ] && echo passed || echo failed)," \
+	  "affine_mc_eco $$([ $$eco = 0 ] && echo passed || echo failed)"; \
+	exit $$((frozen + eco))
+
+signoff-frozen: $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-one
 
 # Every own check runs even when signoff or another check fails, and the target fails at the
 # end if any of them did. Each check leaves NAME.log, and NAME.pass only when it passed.
-signoff: $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) $(SRAM_LIB)
+signoff-one: $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) $(SRAM_LIB)
 	rm -rf $(OWN_DIR)
 	mkdir -p $(OWN_DIR)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $(OWN_DIR)/signoff.log; \
@@ -42,7 +57,7 @@ own-checks: $(addprefix own-,$(OWN_CHECKS))
 # The ECO's database, netlist and GDS, its own configuration and power runs, and its own folder.
 # Sign-off writes build/signoff/affine_mc_eco, whose frozen check gives the changed instances.
 signoff-eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.gds
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff SIGNOFF_CONFIG=signoff/affine_mc_eco.toml \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-one SIGNOFF_CONFIG=signoff/affine_mc_eco.toml \
 	  FINAL_DB=$(ECO_DIR)/final.odb FINAL_NETLIST=$(ECO_DIR)/final.v FINAL_GDS=$(ECO_DIR)/final.gds \
 	  OWN_DIR=build/signoff/own-eco POWER_BUSY=scripts/power_busy_eco.toml \
 	  POWER_IDLE=scripts/power_idle_eco.toml OWN_CHECKS="$(ECO_OWN_CHECKS)"
