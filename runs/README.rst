@@ -244,6 +244,16 @@ explain the runs that changed the flow.
      - 0 router markers after the ECO's route; sign-off drc PASS
      - 152,263 cells, 545 SLVT
      - eco/README.rst, The ECO
+   * - clean-1
+     - 993157f
+     - make signoff on a clean checkout: every stage of the frozen design rebuilt through the routed ECO
+     - +5.3 at global route, as route-3
+     -
+     -
+     - 0
+     - 40,326 to 0 in seven iterations, as route-3; routed ECO 240 markers after its sweep, as eco-3
+     - 113 nets routed again by the routed ECO, as eco-3
+     - clean_rebuild.rst
 
 The picture ``route.png`` is the GDS of eco-3 (M3 to M7 of the top cell), drawn by
 ``scripts/gds_image.py``, and ``eco_kit.png`` that of kit-1. eco-2 swapped Vt only and had

@@ -1,0 +1,60 @@
+=======================================
+clean-1: make signoff from a clean checkout
+=======================================
+
+clean-1 is ``make signoff SIGNOFF_JOBS=14`` on a fresh clone of commit 993157f with an empty
+build folder, on a machine of the same kind (15 cores, 48 GB) that held no earlier build. It
+is the first rebuild of every stage from committed files alone. ``make signoff`` builds the
+frozen design and signs it off (``make signoff-frozen``), then builds the kit-update ECO on it
+and signs that off (``make signoff-eco``). The run started at 08:38.
+
+What the rebuild reproduced
+===========================
+
+Each figure below was read from the rebuild's logs and compared with the record of the run
+that made the committed results (route-3 and eco-3, ``route_second.rst`` and
+``eco_routed.rst``):
+
+=============================================  ============================  =================
+Figure                                         clean-1                       route-3 / eco-3
+=============================================  ============================  =================
+global route overflow                          0                             0
+setup after the global route's repair, SS      +5.3 ps                       +5.3 ps
+router violations after each iteration         40,326, 4,508, 3,009, 59,     the same
+                                               7, 7, 0
+routed ECO at FF: hold buffers, split nets     51 on 50 inputs; 1            the same
+routed ECO at SS: hold buffers, slew splits    4 on 4 inputs; 1              the same
+nets routed again by the routed ECO            113                           113
+routed ECO: markers after its sweep            240                           240
+=============================================  ============================  =================
+
+The stages repeat exactly at their pinned thread counts (8, and 14 for the routed ECO's
+detailed route).
+
+Time per stage
+==============
+
+The times are those of the rebuild's files (each stage's database or list), with OpenROAD at
+eight threads. For the first 17 minutes a CI run (``.ci/run``, eight sign-off jobs) ran beside
+it.
+
+=============================================  ========
+Stage                                          Minutes
+=============================================  ========
+run-time SRAM view and synthesis               6
+floorplan and power grid                       3
+global placement                               10
+placement                                      5
+clock tree, hold at FF in both modes, setup    20
+global route                                   17
+detailed route                                 194
+Vt ECO, setup at SS and hold at FF             10
+routed ECO: extraction, edits at FF and SS     13
+=============================================  ========
+
+Detailed routing took 3 h 14 min here, against 1 h 40 min for route-3 on the earlier
+machine, with the same iterations and the same violations after each: the first iteration took
+52 minutes at 7.6 cores busy (route-3: two thirds of its time in the first two). The first two
+iterations took 117 minutes against about 67 in route-3, so the router ran about 1.7 times
+slower on this machine's cores. At that pace a whole ``make signoff`` of
+both levels takes about ten hours, longer than one working session on this machine.

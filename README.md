@@ -89,8 +89,15 @@ Open and weak points:
   hold after the tree at FF alone, and its last design-rule repair comes before the global
   route's setup repair. A full rerun of the flow reproduces route-3 and then relies on the
   routed ECO. Hold at FF is thin (+1.2 ps).
-- The sign-off runs above used this machine's build of the stages; `make signoff` from a clean
-  checkout, which rebuilds every stage (about five hours), has not been run.
+- The sign-off runs above used builds of the stages made step by step, not one `make signoff`
+  from a clean checkout. clean-1 (`runs/clean_rebuild.rst`) is that rebuild, on a fresh clone
+  of commit 993157f with an empty build folder: it rebuilt the frozen design through the routed
+  ECO and reproduced route-3 and eco-3 figure for figure (global-route slack, the router's
+  violations after each iteration, the routed ECO's 55 hold buffers and 113 nets). Its
+  sign-off, and the ECO level after it, had not ended when this README was committed, so
+  neither level has yet passed `make signoff` from a clean checkout. On this machine kind the
+  detailed route alone takes 3 h 14 min, and the whole `make signoff` of both levels about ten
+  hours.
 - Hold repair after the tree inserted 6,441 buffers; 4,554 serve scan inputs, because the
   chain order inside a tree is fixed before the tree and follows place, not leaf.
 - Detailed routing of the whole design takes 1 h 40 min and 45 GB; the routed ECO needs about
