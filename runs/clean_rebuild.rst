@@ -25,7 +25,8 @@ router violations after each iteration         40,326, 4,508, 3,009, 59,     the
 routed ECO at FF: hold buffers, split nets     51 on 50 inputs; 1            the same
 routed ECO at SS: hold buffers, slew splits    4 on 4 inputs; 1              the same
 nets routed again by the routed ECO            113                           113
-routed ECO: markers after its sweep            240                           240
+routed ECO: markers after its sweep and        240, 46, 0                    240, 46, 0
+each repair step
 =============================================  ============================  =================
 
 The stages repeat exactly at their pinned thread counts (8, and 14 for the routed ECO's
@@ -50,11 +51,33 @@ global route                                   17
 detailed route                                 194
 Vt ECO, setup at SS and hold at FF             10
 routed ECO: extraction, edits at FF and SS     13
+routed ECO: detailed route, 14 threads         75
 =============================================  ========
 
 Detailed routing took 3 h 14 min here, against 1 h 40 min for route-3 on the earlier
 machine, with the same iterations and the same violations after each: the first iteration took
 52 minutes at 7.6 cores busy (route-3: two thirds of its time in the first two). The first two
 iterations took 117 minutes against about 67 in route-3, so the router ran about 1.7 times
-slower on this machine's cores. At that pace a whole ``make signoff`` of
+slower on this machine's cores. The routed ECO's detailed route took 75 minutes (eco-3: 31) with
+the same markers after each step and a peak of 46.8 GB. At that pace a whole ``make signoff`` of
 both levels takes about ten hours, longer than one working session on this machine.
+
+Sign-off of the frozen design
+=============================
+
+The rebuild's final database, netlist and GDS were ready at 14:37, and ``make signoff`` then
+ran ``signoff run signoff/affine_mc.toml -j 14``. By 15:46 every check had passed except
+clocks, sdc, constrained, exceptions, goals and record, which wait on the two timing audits
+(func and shift at SS, one thread each, then 46 minutes old); the run had not ended when this
+record was committed. The ``lock`` check had nothing to compare, since the clone has no locked copy beside it; in the
+project's own checkout it passes (``signoff lock``). The ``record`` check holds the run's main
+figures to ``signoff.csv``, which eco-3 wrote.
+
+The project's own checks ran beside the sign-off on the same database (``make -k own-checks
+OWN_DIR=build/signoff/own-beside SIGNOFF_JOBS=4``, started once the GDS was written), and all
+passed with eco-3's figures: floorplan (the starting utilization 54.85% listed as a miss),
+SLVT 0.30% (450 of 152,137 cells), all 16 chains shift, 10 of 10 control outputs known after
+reset, idle power 4.8% (2.885 mW over 60.479 mW at SS). The own checks that ``make signoff``
+runs after the sign-off had not ended when this record was committed.
+
+The ECO level (``make signoff-eco``) comes after that in the same run, and had not started.
