@@ -246,7 +246,7 @@ explain the runs that changed the flow.
      - eco/README.rst, The ECO
    * - clean-1
      - 993157f
-     - make signoff on a clean checkout: every stage of the frozen design rebuilt through the routed ECO; sign-off of affine_mc under way (every check so far PASS)
+     - make signoff on a clean checkout: every stage of the frozen design rebuilt through the routed ECO; sign-off of affine_mc: SIGNOFF PASS, record within 2% of eco-3; own checks beside it pass
      - +5.3 at global route, as route-3
      -
      -

@@ -66,12 +66,10 @@ Sign-off of the frozen design
 =============================
 
 The rebuild's final database, netlist and GDS were ready at 14:37, and ``make signoff`` then
-ran ``signoff run signoff/affine_mc.toml -j 14``. By 15:46 every check had passed except
-clocks, sdc, constrained, exceptions, goals and record, which wait on the two timing audits
-(func and shift at SS, one thread each, then 46 minutes old); the run had not ended when this
-record was committed. The ``lock`` check had nothing to compare, since the clone has no locked copy beside it; in the
-project's own checkout it passes (``signoff lock``). The ``record`` check holds the run's main
-figures to ``signoff.csv``, which eco-3 wrote.
+ran ``signoff run signoff/affine_mc.toml -j 14``. It gave SIGNOFF PASS at 15:55 after 70
+minutes (28 checks pass; ``clean1_signoff.txt``), and its ``record`` check found all 22 main
+figures within 2% of ``signoff.csv``, which eco-3 wrote. The ``lock`` check had nothing to compare, since the clone has no locked copy beside it; in the
+project's own checkout it passes (``signoff lock``). 
 
 The project's own checks ran beside the sign-off on the same database (``make -k own-checks
 OWN_DIR=build/signoff/own-beside SIGNOFF_JOBS=4``, started once the GDS was written), and all

@@ -94,11 +94,11 @@ Open and weak points:
   of commit 993157f with an empty build folder: it rebuilt the frozen design through the routed
   ECO and reproduced route-3 and eco-3 figure for figure (global-route slack, the router's
   violations after each iteration, the routed ECO's 55 hold buffers and 113 nets). Its
-  `signoff run` of `affine_mc` had passed every check but clocks, sdc, constrained,
-  exceptions, goals and record, and the own checks, run beside it on the same database, had
-  passed with eco-3's figures (`runs/clean1_signoff.txt`), when this README was committed;
-  the run had not ended, and the ECO level after it had not started. So neither level has
-  yet passed `make signoff` from a clean checkout. On this machine kind the
+  `signoff run` of `affine_mc` gave SIGNOFF PASS, with all 22 main figures within 2% of
+  eco-3's record, and the own checks, run beside it on the same database, passed with eco-3's
+  figures (`runs/clean1_signoff.txt`). The own checks inside that `make signoff` and the ECO
+  level after them had not ended when this README was committed, so the ECO level has not yet
+  passed `make signoff` from a clean checkout. On this machine kind the
   detailed route alone takes 3 h 14 min, and the whole `make signoff` of both levels about ten
   hours.
 - Hold repair after the tree inserted 6,441 buffers; 4,554 serve scan inputs, because the
