@@ -254,6 +254,16 @@ explain the runs that changed the flow.
      - 40,326 to 0 in seven iterations, as route-3; routed ECO 240 markers after its sweep, as eco-3
      - 113 nets routed again by the routed ECO, as eco-3
      - clean_rebuild.rst
+   * - clean-2
+     - 993157f
+     - make signoff-eco on clean-1's build folder: the kit-update ECO rebuilt on clean-1's frozen database; sign-off of affine_mc_eco: SIGNOFF PASS, record within 2% of kit-1; own checks pass
+     - 24.8
+     - 0.0
+     - +3.1 (FF), +17.6 (SS); +3.1 in shift at FF
+     - 0
+     - 904 to 0 in the ECO's route, as kit-1; sign-off drc PASS
+     - 152,263 cells, 545 SLVT
+     - clean_rebuild.rst
 
 The picture ``route.png`` is the GDS of eco-3 (M3 to M7 of the top cell), drawn by
 ``scripts/gds_image.py``, and ``eco_kit.png`` that of kit-1. eco-2 swapped Vt only and had

@@ -1,6 +1,6 @@
-=======================================
-clean-1: make signoff from a clean checkout
-=======================================
+==========================================================
+clean-1 and clean-2: make signoff from a clean checkout
+==========================================================
 
 clean-1 is ``make signoff SIGNOFF_JOBS=14`` on a fresh clone of commit 993157f with an empty
 build folder, on a machine of the same kind (15 cores, 48 GB) that held no earlier build. It
@@ -78,4 +78,59 @@ SLVT 0.30% (450 of 152,137 cells), all 16 chains shift, 10 of 10 control outputs
 reset, idle power 4.8% (2.885 mW over 60.479 mW at SS). The own checks that ``make signoff``
 runs after the sign-off had not ended when this record was committed.
 
-The ECO level (``make signoff-eco``) comes after that in the same run, and had not started.
+The ECO level (``make signoff-eco``) comes after that in the same run, and had not started
+when the run was stopped with the machine's session, during the own checks.
+
+clean-2: the ECO level from the same clean build
+================================================
+
+clean-2 is ``make signoff-eco SIGNOFF_JOBS=7`` in the same clone of commit 993157f, on the build
+folder that clean-1 filled, in the next working session. It starts from clean-1's frozen
+``final.odb`` and builds and signs off the kit-update ECO: the kit files derived from the
+installed platform, the edits and their placement, the ECO's detailed route, the Vt swaps, the
+final database and GDS, ``signoff run signoff/affine_mc_eco.toml -j 7``, and the own checks of
+the ECO level. clean-1 and clean-2 together are the whole ``make signoff`` of both levels from
+a clean checkout, in two parts: no single session on this machine is long enough for both (see
+above). A first start at 14 sign-off jobs was stopped after two minutes, in the edits, to leave
+cores for the release run beside it; the stage was then run again from its start.
+
+Each figure below was read from clean-2's logs and compared with kit-1, the run that made the
+committed ECO results (``eco/README.rst``):
+
+=============================================  ============================  =================
+Figure                                         clean-2                       kit-1
+=============================================  ============================  =================
+banned cells derived from the Liberty files    105 of 606 (90 of 0.33        the same
+                                               drive, 66 AOI/OAI of five or
+                                               more inputs, 51 both)
+banned instances replaced                      125 AOI221x1 (LVT), 1         the same
+                                               AOI221x1 (SLVT)
+cells added and resized by the edits; nets     126; 126; 784                 the same
+to route again
+ECO route: markers after the sweep and each    904, 251, 3, 0                904, 251, 3, 0
+repair step
+setup at SS under the kit RC, before and       +7.0 ps; 94 swaps to SLVT;    the same
+after the swaps                                +25.1 ps
+hold at FF under the kit RC                    +4.1 ps, no swap              the same
+final at SS: setup, hold                       +25.1 ps, +8.3 ps             the same
+=============================================  ============================  =================
+
+Time per stage, from the files' times: kit files and edits 2 minutes (16:24 to 16:26); the
+ECO's detailed route 76 minutes at 14 threads (pin access 10 minutes, sweep 31, repair steps
+30, 2 and 0; 47.0 GB peak; kit-1: about 30 minutes in all); Vt swaps at SS and FF 12 minutes; final
+database, SPEF and GDS 8 minutes. The ECO's files were ready at 18:02.
+
+``signoff run signoff/affine_mc_eco.toml -j 7`` ran from 18:02 to 20:00, beside the release run
+of ``affine_mc`` (six jobs), and gave SIGNOFF PASS: 29 checks pass, with lock, antenna,
+rebuilt, levels and faults not applicable (``clean2_signoff.txt``). Its ``record`` check found
+all 22 main figures within 2% of ``signoff.csv``, whose ``affine_mc_eco`` rows kit-1's sign-off
+wrote. ``lock`` had nothing to compare in the clone; in the project's checkout it passes, as in
+the release runs.
+
+The own checks of the ECO level then ran inside ``make signoff-eco`` (20:00 to 20:53) on the
+ECO's database and all passed (``clean2_signoff.txt``): floorplan (the starting utilization
+54.85% listed as a miss, every other item met), SLVT 0.36% (545 of 152,263 cells), all 16
+chains shift, 10 of 10 control outputs known after reset, idle power 4.7% (2.895 mW over
+60.957 mW at SS), no banned cell among 152,272 instances, and the changed instances from
+sign-off's frozen check: 126 cells added, 0 removed, 217 resized, 126 moved and 1,462 nets
+routed again. Each equals kit-1's figure. ``make signoff-eco`` ended without a failure.

@@ -21,8 +21,13 @@ The frozen design's figures come from the whole `make signoff` of eco-3 (commit 
 commit 0f87251): `signoff run --record` (SIGNOFF PASS) and the own checks. The kit-update ECO's
 figures come from `make signoff-eco` of kit-1, run beside it on the same commit; its only
 failing check was `record`, for want of a row, and a whole `signoff run --record` of
-`affine_mc_eco` on commit 3d6ac5f then gave SIGNOFF PASS. All ran on this machine's build of
-the flow, from the stages built earlier, not from a clean checkout.
+`affine_mc_eco` on commit 3d6ac5f then gave SIGNOFF PASS. Both were built stage by stage. A
+rebuild of both levels from a clean checkout of commit 993157f (clean-1 and clean-2,
+`runs/clean_rebuild.rst`) gave the same figures wherever they were compared: setup and hold at
+every corner and mode, clock slew, power, the ECO's changed instances and banned count, the
+SLVT share, the chains, the reset check and the idle ratios; sign-off's `record` check found
+its 22 main figures of each level within 2% of `runs/signoff.csv`. The release runs of both
+configurations on that rebuild (section Release 1.0) gave the same sign-off figures again.
 
 | Target (specification) | Limit | Frozen design (eco-3) | Kit-update ECO (kit-1) | Status |
 |---|---|---|---|---|
@@ -78,6 +83,11 @@ Closed:
   banned cell left. The frozen check finds no change to ports, pins, pin order or outline, and
   counts 126 cells added, 217 resized, 126 moved and 1,462 nets routed again. The ECO's
   hand-off views are built (`make eco-views`).
+- Both levels rebuild from a clean checkout of commit 993157f and sign off there
+  (`runs/clean_rebuild.rst`): clean-1 gives SIGNOFF PASS for `affine_mc`
+  (`runs/clean1_signoff.txt`) and clean-2 SIGNOFF PASS for `affine_mc_eco`
+  (`runs/clean2_signoff.txt`), each with every own check passing and with eco-3's and kit-1's
+  figures; the stages repeat exactly at their pinned thread counts.
 
 Open and weak points:
 
@@ -89,18 +99,13 @@ Open and weak points:
   hold after the tree at FF alone, and its last design-rule repair comes before the global
   route's setup repair. A full rerun of the flow reproduces route-3 and then relies on the
   routed ECO. Hold at FF is thin (+1.2 ps).
-- The sign-off runs above used builds of the stages made step by step, not one `make signoff`
-  from a clean checkout. clean-1 (`runs/clean_rebuild.rst`) is that rebuild, on a fresh clone
-  of commit 993157f with an empty build folder: it rebuilt the frozen design through the routed
-  ECO and reproduced route-3 and eco-3 figure for figure (global-route slack, the router's
-  violations after each iteration, the routed ECO's 55 hold buffers and 113 nets). Its
-  `signoff run` of `affine_mc` gave SIGNOFF PASS, with all 22 main figures within 2% of
-  eco-3's record, and the own checks, run beside it on the same database, passed with eco-3's
-  figures (`runs/clean1_signoff.txt`). The own checks inside that `make signoff` and the ECO
-  level after them had not ended when this README was committed, so the ECO level has not yet
-  passed `make signoff` from a clean checkout. On this machine kind the
-  detailed route alone takes 3 h 14 min, and the whole `make signoff` of both levels about ten
-  hours.
+- `make signoff` of both levels takes about ten hours on this machine kind (the detailed route
+  alone 3 h 14 min), longer than a working session here. The rebuild from a clean checkout
+  therefore ran in two parts on one build folder (`runs/clean_rebuild.rst`): clean-1's `make
+  signoff` built and signed off the frozen design and was stopped with its session during the
+  frozen level's own checks, which were then run beside it on the same database; clean-2's
+  `make signoff-eco` then built and signed off the ECO level with its own checks. No single,
+  uninterrupted `make signoff` of both levels has been run.
 - Hold repair after the tree inserted 6,441 buffers; 4,554 serve scan inputs, because the
   chain order inside a tree is fixed before the tree and follows place, not leaf.
 - Detailed routing of the whole design takes 1 h 40 min and 45 GB; the routed ECO needs about
