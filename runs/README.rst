@@ -264,6 +264,26 @@ explain the runs that changed the flow.
      - 904 to 0 in the ECO's route, as kit-1; sign-off drc PASS
      - 152,263 cells, 545 SLVT
      - clean_rebuild.rst
+   * - release-1
+     - 8b62a78
+     - signoff run --release of affine_mc on clean-1's databases: SIGNOFF PASS, 29 checks
+     - 27.0
+     - 0.0
+     - +1.25 (FF), +14.7 (SS); +1.18 in shift at FF
+     - 0
+     - sign-off drc PASS
+     - 152,137 cells, 450 SLVT
+     - release_affine_mc.txt
+   * - release-2
+     - 8b62a78
+     - signoff run --release of affine_mc_eco on clean-2's databases: SIGNOFF FAIL, rtl fails (98 luma_interp registers without a partner after an optimised read of the RTL); the other 29 checks pass
+     - 24.8
+     - 0.0
+     - +3.1 (FF), +17.6 (SS); +3.1 in shift at FF
+     - 0
+     - sign-off drc PASS
+     - 152,263 cells, 545 SLVT
+     - release_affine_mc_eco.txt; README, Release 1.0
 
 The picture ``route.png`` is the GDS of eco-3 (M3 to M7 of the top cell), drawn by
 ``scripts/gds_image.py``, and ``eco_kit.png`` that of kit-1. eco-2 swapped Vt only and had

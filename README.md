@@ -27,7 +27,8 @@ rebuild of both levels from a clean checkout of commit 993157f (clean-1 and clea
 every corner and mode, clock slew, power, the ECO's changed instances and banned count, the
 SLVT share, the chains, the reset check and the idle ratios; sign-off's `record` check found
 its 22 main figures of each level within 2% of `runs/signoff.csv`. The release runs of both
-configurations on that rebuild (section Release 1.0) gave the same sign-off figures again.
+configurations on that rebuild (section Release 1.0) gave the same sign-off figures again,
+but the release run of `affine_mc_eco` failed its `rtl` check.
 
 | Target (specification) | Limit | Frozen design (eco-3) | Kit-update ECO (kit-1) | Status |
 |---|---|---|---|---|
@@ -91,6 +92,10 @@ Closed:
 
 Open and weak points:
 
+- Release 1.0 of `affine_mc_eco`: its release run failed the `rtl` check, which passed on the
+  same database in clean-2's sign-off (section Release 1.0); it is to be run again and its
+  cause read.
+
 - Starting utilization: the floorplan own check lists 54.85% of the frozen core against 53%.
   The queues of 48 and 12 that meet the miss-streaming goal grew the cells after the outline
   was frozen at 53%, and the outline goal keeps the core. The two targets cannot both be met
@@ -125,6 +130,39 @@ Open and weak points:
   the RTL.
 - Icarus rejects several units, so the four-state reset check runs on the netlist.
 - The design is one level, so flat timing across a hierarchy does not apply.
+
+## Release 1.0
+
+Release 1.0 is not complete: the release run of `affine_mc` passes and that of `affine_mc_eco`
+fails on one check. The release is the design of commit 993157f (RTL, constraints, flow, ECO
+scripts and sign-off configurations; later commits change only documents and run records). Its
+figures come from the databases that clean-1 and clean-2 built from a clean checkout of that
+commit, and from two runs of `signoff run --release` on commit 8b62a78 against those
+databases, each into its own folder:
+
+| Configuration | Command | Result |
+|---|---|---|
+| `affine_mc` | `signoff run signoff/affine_mc.toml --release -j 6 --out build/signoff/release-affine_mc` | SIGNOFF PASS: 29 checks pass, lock among them; frozen, antenna, rebuilt, levels and faults not applicable (`runs/release_affine_mc.txt`) |
+| `affine_mc_eco` | `signoff run signoff/affine_mc_eco.toml --release -j 4 --out build/signoff/release-affine_mc_eco` | SIGNOFF FAIL: 29 checks pass, `rtl` fails (`runs/release_affine_mc_eco.txt`) |
+
+The passing run's figures equal those of the target table (setup +27.0 ps at SS, hold +1.25 ps
+at FF, power 71.8 mW). In the failing run every other check of `affine_mc_eco` passed with
+kit-1's figures. Its `rtl` check read the RTL twice, the second time optimised, found 98
+registers of `luma_interp` (the filters' `fraction` bits) without a partner in the netlist, and
+reported every difference as coming through them. The same check passed on the same database,
+commit and configuration in clean-2's sign-off, which ran partly beside it (20,261 of 20,355 registers
+proved, the rest on 64 random runs, no optimised read), and in the release run of `affine_mc`.
+The cause of the second, optimised read was not found. Nothing was changed after it: the
+release run of `affine_mc_eco` is still to be repeated and its cause read.
+
+Closed: every sign-off check of `affine_mc` at the release bars, every sign-off check of
+`affine_mc_eco` at the normal bars (clean-2), and the own checks of both levels (floorplan and
+scan targets, SLVT share, scan shift, four-state reset, idle power ratio, and for the ECO the
+banned cells and the changed instances), run in clean-1 and clean-2.
+
+Open: the release run of `affine_mc_eco` (above); the starting utilization, 54.85% against
+53%, which stays in `signoff/pending` under the project's own key `floorplan_utilization`
+and which sign-off does not judge; the weak points listed under Status.
 
 ## RTL freeze
 
@@ -167,6 +205,7 @@ under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for `make model`.
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC |
 | `make signoff` | both levels in turn: the frozen design (`make signoff-frozen`: the whole `signoff run` of `affine_mc` and then the project's own checks) and the kit-update ECO (`make signoff-eco`); it fails if either does |
 | `make signoff-eco` | the kit-update ECO alone (`affine_mc_eco`), with two more own checks: no banned cell, and the changed instances from sign-off's frozen check |
+| `signoff run signoff/NAME.toml --release -j N --out build/signoff/release-NAME` | the release bars on a level that `make signoff` has built, NAME `affine_mc` or `affine_mc_eco`, each into its own folder (section Release 1.0) |
 | `make clock-report-STAGE` | clock latency and skew of a stage's database at each corner |
 | `make model` | the protocol models (outside CI) |
 | `make kit-update` | the kit update derived from the installed platform into `build/kit_update/`: banned cells, scaled layer RC and extraction rules (`eco/README.rst`) |
