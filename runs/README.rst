@@ -283,6 +283,16 @@ explain the runs that changed the flow.
      - 0
      - sign-off drc PASS
      - 152,263 cells, 545 SLVT
+     - release_affine_mc_eco_1.txt; README, Release 1.0
+   * - release-3
+     - 55715e3
+     - signoff run --release of affine_mc_eco on clean-2's databases, alone on the machine: SIGNOFF PASS, 30 checks
+     - 24.8
+     - 0.0
+     - +3.1 (FF), +17.6 (SS); +3.1 in shift at FF
+     - 0
+     - sign-off drc PASS
+     - 152,263 cells, 545 SLVT
      - release_affine_mc_eco.txt; README, Release 1.0
 
 The picture ``route.png`` is the GDS of eco-3 (M3 to M7 of the top cell), drawn by
