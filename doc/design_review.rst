@@ -181,14 +181,15 @@ the depths reach, the Reference cache section of the specification and both Murp
        the cells and macros would fill 54.85% of it, outside the 52.5% to 53.5% that the
        floorplan check allows.
      - high
-     - Taken as a starting utilization of 54.85% on the frozen core. The outline stays, as
-       the ``die_area_um2`` goal requires, and the floorplan takes the frozen core size
-       instead of sizing it from the cells. The utilization miss is listed in
-       ``signoff/pending`` (``floorplan_utilization``). Queues of 40 and 10 add 321 um2 in
-       ``ref_fetch`` synthesized alone and would still fill about 53.9%, so no depth that
-       meets the goal keeps 53%.
-     - the floorplan check and the ``die_area_um2`` goal on eco-2 (40,670 um2); sign-off
-       ``slack`` on eco-2 (+27.0 ps of setup at SS)
+     - Fixed in the floorplan after release 1.0. The die stays as frozen, as the
+       ``die_area_um2`` goal requires, and the core is widened into the die's margin to
+       252.720 x 158.760 um, which the cells and macros fill to 53.18% (specification,
+       Outline). Queues of 40 and 10 add 321 um2 in ``ref_fetch`` synthesized alone and would
+       still fill about 53.9% of the old core, so no depth that meets the goal keeps 53%
+       there. Release 1.0's layouts keep the old core at 54.85%, which its floorplan check
+       listed in ``signoff/pending`` (``floorplan_utilization``).
+     - the floorplan check on place-9 (53.18%) and in CI; the ``die_area_um2`` goal on eco-2
+       (40,670 um2); sign-off ``slack`` on eco-2 (+27.0 ps of setup at SS)
 
 The deeper luma queue also lengthens the lookup's write into its entries, since the hit
 decision now drives a larger write decode. In ``ref_fetch`` synthesized alone with the flow's

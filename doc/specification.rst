@@ -631,11 +631,12 @@ clock tree built on it with the flow of commit 5f3a7af.
 Outline
 -------
 
-The core holds the standard cells of the synthesized netlist and the nine macros at 53%
-utilization, and it is 1.6 times as wide as it is high. Its height is rounded to whole rows of
-0.27 um, and its width to steps of 0.432 um. A step is 8 placement sites and 9 M5 tracks, so the
-core edges lie on both grids. The die is 2.16 um larger than the core on every side. For
-place-7 the sizes work out as follows.
+The outline was sized at RTL freeze for the standard cells of the synthesized netlist and the
+nine macros at 53% utilization, 1.6 times as wide as it is high. Its height is rounded to whole
+rows of 0.27 um, and its width to steps of 0.432 um. A step is 8 placement sites and 9 M5
+tracks, so the core edges lie on both grids. The die was then fixed 2.16 um larger than the
+core on every side. For place-7, the placement of the frozen RTL, the sizes worked out as
+follows.
 
 ======================================  ===============================================
 Quantity                                place-7
@@ -650,11 +651,30 @@ utilization of the rounded core         53.03%
 die                                     253.584 x 160.380 um
 ======================================  ===============================================
 
+The die is frozen from then on. The deeper fetch queues of commit 0f87251 (see RTL freeze in
+the README) raised the synthesized cells to 18,807.5 um2, which would fill the frozen core to
+54.85%. The core was therefore widened into the die's margin, which holds only the pins. It
+now comes within 0.432 um (one step) of the west and east edges and within 0.81 um (three
+rows) of the north and south edges. Both margins keep the core edges on the site, row, M2 and
+M5 grids, and the M2 tracks, which repeat every row from the die origin, keep their place in
+every row.
+
+======================================  ===============================================
+Quantity                                place-9
+======================================  ===============================================
+standard-cell area, synthesized         18,807.5 um2
+macro area                              2,528.1 um2
+core                                    252.720 x 158.760 um, 585 steps and 588 rows
+core area                               40,121.8 um2
+utilization                             21,335.6 / 40,121.8 = 53.18%
+aspect ratio                            1.592 : 1
+die, frozen                             253.584 x 160.380 um
+======================================  ===============================================
+
 The CI check of the floorplan holds the utilization within 0.5 points of 53% and the aspect
-ratio within 1% of 1.6. The script derives the outline from the netlist that it reads, so the
-outline follows each synthesis until RTL freeze. The kit-update ECO works on the frozen
-database and keeps its outline, macros and pins. After placement buffers and timing repair,
-place-7 stood at 56.1%.
+ratio within 1% of 1.6, and checks the die and the core against the sizes above. The
+kit-update ECO works on the frozen database and keeps its outline, macros and pins. After
+placement buffers and timing repair, place-7 stood at 56.1%.
 
 Macro row
 ---------
@@ -667,29 +687,29 @@ that its pins face those of the odd-row macro (``p1``) across a channel of 8.64 
 under the ``mem_`` pins. Macros whose pin edges face away from each other abut.
 
 =========================  ===========  ====================  ==============================
-Macro                      Orientation  x (um), place-7       Pins face
+Macro                      Orientation  x (um), place-9       Pins face
 =========================  ===========  ====================  ==============================
-``u_luma_sram_p0_g0``      MY           12.960 to 21.320      east, luma channel 0
-``u_luma_sram_p1_g0``      R0           29.960 to 38.320      west, luma channel 0
-``u_luma_sram_p0_g1``      MY           38.320 to 46.680      east, luma channel 1
-``u_luma_sram_p1_g1``      R0           55.320 to 63.680      west, luma channel 1
-``u_luma_sram_p0_g2``      MY           63.680 to 72.040      east, luma channel 2
-``u_luma_sram_p1_g2``      R0           80.680 to 89.040      west, luma channel 2
-``u_chroma_sram_g0``       R0           206.904 to 215.264    west, under the pin field
-``u_chroma_sram_g1``       MY           215.264 to 223.624    east, chroma channel
-``u_chroma_sram_g2``       R0           232.264 to 240.624    west, chroma channel
+``u_luma_sram_p0_g0``      MY           11.232 to 19.592      east, luma channel 0
+``u_luma_sram_p1_g0``      R0           28.232 to 36.592      west, luma channel 0
+``u_luma_sram_p0_g1``      MY           36.592 to 44.952      east, luma channel 1
+``u_luma_sram_p1_g1``      R0           53.592 to 61.952      west, luma channel 1
+``u_luma_sram_p0_g2``      MY           61.952 to 70.312      east, luma channel 2
+``u_luma_sram_p1_g2``      R0           78.952 to 87.312      west, luma channel 2
+``u_chroma_sram_g0``       R0           208.632 to 216.992    west, under the pin field
+``u_chroma_sram_g1``       MY           216.992 to 225.352    east, chroma channel
+``u_chroma_sram_g2``       R0           233.992 to 242.352    west, chroma channel
 =========================  ===========  ====================  ==============================
 
-Every macro spans y = 124.608 to 158.208 um in place-7. The row is placed on the highest M4
+Every macro spans y = 125.952 to 159.552 um in place-9. The row is placed on the highest M4
 track position that leaves the macros inside the core, so that their M4 pins lie on the M4
-tracks. It therefore sits up to 48 nm below the north edge (12 nm in place-7), where no row
+tracks. It therefore sits up to 48 nm below the north edge (18 nm in place-9), where no row
 fits.
 
-Along the 249.264 um of the core, the macros take 75.24 um (30%). With the four channels
+Along the 252.720 um of the core, the macros take 75.24 um (30%). With the four channels
 (34.56 um) and 10.8 um of rows between each end of the row and the west or east edge, the
-macro groups take 131.4 um. The remaining 117.86 um between ``u_luma_sram_p1_g2`` and
+macro groups take 131.4 um. The remaining 121.32 um between ``u_luma_sram_p1_g2`` and
 ``u_chroma_sram_g0`` hold the ``mem_`` pins, 2.16 um clear of the macros on both sides. The
-row is 33.6 um high, 22% of the core height, and leaves 122.4 um below it to standard cells.
+row is 33.6 um high, 21% of the core height, and leaves 125.1 um below it to standard cells.
 
 A channel serves the pins of two macros. With the write masks tied high and bits 63:60 left
 out, each macro has 137 signal nets (14 address, 2 enable, 60 write data, 60 read data and the
@@ -704,8 +724,8 @@ Pins
 
 The pins are placed by edge, on M4 on the west and east edges and on M5 on the north and south
 edges, at least two tracks (0.096 um) apart. The ``mem_`` pins are held to the field between the
-luma and chroma groups (x = 91.20 to 204.74 um in place-7). At that spacing the pin field is
-27% full and the west edge 23%.
+luma and chroma groups (x = 89.47 to 206.47 um in place-9). At that spacing the pin field is
+26% full and the west edge 23%.
 
 =====  =====  ====  =================================================================
 Edge   Layer  Pins  Ports
@@ -734,9 +754,9 @@ Layer  Direction   Width um  Pitch um  Straps per net  Signal tracks taken
 M1     rails       0.018     0.54      on row edges    not a signal layer
 M2     rails       0.018     0.54      on row edges    1 of 7 a row (14%)
 M5     vertical    0.12      5.4       47              376 of 5,193 (7.2%)
-M6     horizontal  0.288     5.4       29              348 of 2,438 (14.3%)
-M7     vertical    0.544     10.8      23              460 of 3,895 (11.8%)
-M8     horizontal  1.6       21.6      7               supply only
+M6     horizontal  0.288     5.4       30              348 of 2,438 (14.3%)
+M7     vertical    0.544     10.8      24              460 of 3,895 (11.8%)
+M8     horizontal  1.6       21.6      7 and 8         supply only
 M9     vertical    1.6       21.6      12, with pins   supply only
 =====  ==========  ========  ========  ==============  =====================
 
@@ -745,7 +765,8 @@ the layer's minimum spacing, counted over the whole core. M3 and M4 carry no str
 strap widths are values from each layer's width table in the kit. The M5 pitch of 5.4 um plus
 the 0.312 um of a strap pair is less than the macro width of 8.36 um, so a whole pair of M5
 straps crosses every macro wherever it sits. The pitch then doubles on M7 (10.8 um) and again
-on the M8 and M9 mesh (21.6 um). The strap counts are those of the power grid of place-7.
+on the M8 and M9 mesh (21.6 um). The strap counts are those of the power grid of place-9, and
+the tracks taken were counted on the narrower core of place-7.
 
 The grid builder's default via arrays on V6 to V8 break the kit's cut spacing, so the script
 sets the cut pitch: 0.078 um on V6 and V7 (the V7 cut of 0.032 um plus its spacing of 0.046 um)

@@ -14,9 +14,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# The outline is frozen with the RTL: a core of 249.264 x 156.060 um (1.597:1), sized for the
-# cells and the nine macros at 53% in whole rows and in steps of 0.432 um (8 sites, 9 M5 tracks)
-# across. Later RTL fills it as it stands.
+# The die is frozen with the RTL at 253.584 x 160.380 um. The core comes within 0.432 um of the
+# west and east edges and 0.81 um of the north and south ones, so that the cells of the deeper
+# fetch queues still start at 53%. The margins are whole steps of 0.432 um (8 sites, 9 M5
+# tracks) and whole rows, so the core edges stay on the site, M2 and M5 grids.
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -32,15 +33,16 @@ set macro_width [$macro_master getWidth]
 set macro_height [$macro_master getHeight]
 set macro_area [expr {[llength $macros] * double($macro_width) * $macro_height / $dbu / $dbu}]
 
-set core_width [expr {round(249.264 * $dbu)}]
-set core_height [expr {round(156.060 * $dbu)}]
-set margin [expr {round(2.16 * $dbu)}]
-set core_x0 $margin
-set core_y0 $margin
-set core_x1 [expr {$margin + $core_width}]
-set core_y1 [expr {$margin + $core_height}]
+set core_width [expr {round(252.720 * $dbu)}]
+set core_height [expr {round(158.760 * $dbu)}]
+set margin_x [expr {round(0.432 * $dbu)}]
+set margin_y [expr {round(0.81 * $dbu)}]
+set core_x0 $margin_x
+set core_y0 $margin_y
+set core_x1 [expr {$margin_x + $core_width}]
+set core_y1 [expr {$margin_y + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {($core_x1 + $margin) / double($dbu)}] [expr {($core_y1 + $margin) / double($dbu)}]] \
+  -die_area [list 0 0 [expr {($core_x1 + $margin_x) / double($dbu)}] [expr {($core_y1 + $margin_y) / double($dbu)}]] \
   -core_area [list [expr {$core_x0 / double($dbu)}] [expr {$core_y0 / double($dbu)}] \
                    [expr {$core_x1 / double($dbu)}] [expr {$core_y1 / double($dbu)}]]
 source $platform/openRoad/make_tracks.tcl

@@ -64,11 +64,12 @@ result utilization [expr {$synthesized_area > 0 && abs($utilization - 53.0) <= 0
   [format "%.2f%% of %.1f um2 (cells %.1f, macros %.1f)" $utilization $core_area $synthesized_area $macro_area]
 
 # outline
-# frozen with the RTL: die 253.584 x 160.380 um, core 2.16 um inside it
+# die frozen with the RTL at 253.584 x 160.380 um, core 0.432 um inside it west and east, 0.81 um
+# north and south
 set die [$block getDieArea]
 set frozen [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == round(253.584 * $dbu) &&
-  [$die yMax] == round(160.380 * $dbu) && $core_x0 == round(2.16 * $dbu) && $core_y0 == round(2.16 * $dbu) &&
-  $core_x1 == round(251.424 * $dbu) && $core_y1 == round(158.220 * $dbu)}]
+  [$die yMax] == round(160.380 * $dbu) && $core_x0 == round(0.432 * $dbu) && $core_y0 == round(0.81 * $dbu) &&
+  $core_x1 == round(253.152 * $dbu) && $core_y1 == round(159.570 * $dbu)}]
 result outline $frozen [format "die %.3f x %.3f um, core %.3f x %.3f um" [expr {[$die dx] / double($dbu)}] \
   [expr {[$die dy] / double($dbu)}] [expr {($core_x1 - $core_x0) / double($dbu)}] [expr {($core_y1 - $core_y0) / double($dbu)}]]
 set aspect [expr {double($core_x1 - $core_x0) / ($core_y1 - $core_y0)}]
