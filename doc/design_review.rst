@@ -358,3 +358,45 @@ stages are written down for the next full pass.
        edits and in the kit update's edits.
      - eco-3's SPEF read without STA-1652 on the new nets
 
+
+Review of the wider core
+========================
+
+After release 1.0 the core was widened into the frozen die's margin, so that the cells of the
+deeper queues start at 53% (finding 16). The change was read by a reviewer who had no part in
+it, with the requirements, the plan, the floorplan, grid and routing scripts and the floorplan
+and grid that the first version of the change built. The reviewer found the grids, the pin
+clearances, the macro row, the keep-outs and the arithmetic in order: every pin shape
+(0.084 x 0.024 um) stays at least 0.348 um clear of the core, and nothing else in the flow
+assumed the old margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 28
+     - With the core 3.456 um wider, the chroma macros stand that much farther along the
+       5.4 um M5 strap pattern, which starts at the west edge of the core. A VSS strap then
+       overhangs the ends of the chroma channel's rows by 30 nm and gets no via to them (nine
+       PDN-0195 warnings), ``u_chroma_sram_g2`` is crossed by one strap pair instead of two,
+       and the channel's rows reach VDD 4.6 um from their east end. The top VDD strap on M8 also
+       lies 20.2 um below the core's north edge. An estimate of the static drop, with the
+       instance powers of release 1.0's placement moved onto the new grid, gave 15.82 mV on
+       VDD at ``u_chroma_sram_g2_clock_buffer``, 2.51% against 2.5%.
+     - high (estimate)
+     - Fixed. The chroma group keeps its distance from the west edge of the old core (14.256 um
+       from the east edge), so the M5 straps cross it as before, and the warnings are gone. The
+       M8 offset of 3.6 um puts a VDD and a VSS strap along the top of the macro row. With
+       both, the same estimate gave 1.43% on VDD and 1.42% on VSS.
+     - the power grid stage of place-9 (no PDN-0195); sign-off ``ir`` on the closed layout
+   * - 29
+     - ``runs/signoff.csv`` holds the core area of the old layout (38,900.1 um2), 3.1% below
+       the new one, so sign-off's ``record`` check cannot pass on the new layout against it.
+     - low
+     - A whole ``signoff run --record`` of the closed layout writes the new figures.
+     - sign-off ``record`` on the closed layout

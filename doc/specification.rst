@@ -695,9 +695,9 @@ Macro                      Orientation  x (um), place-9       Pins face
 ``u_luma_sram_p1_g1``      R0           53.592 to 61.952      west, luma channel 1
 ``u_luma_sram_p0_g2``      MY           61.952 to 70.312      east, luma channel 2
 ``u_luma_sram_p1_g2``      R0           78.952 to 87.312      west, luma channel 2
-``u_chroma_sram_g0``       R0           208.632 to 216.992    west, under the pin field
-``u_chroma_sram_g1``       MY           216.992 to 225.352    east, chroma channel
-``u_chroma_sram_g2``       R0           233.992 to 242.352    west, chroma channel
+``u_chroma_sram_g0``       R0           205.176 to 213.536    west, under the pin field
+``u_chroma_sram_g1``       MY           213.536 to 221.896    east, chroma channel
+``u_chroma_sram_g2``       R0           230.536 to 238.896    west, chroma channel
 =========================  ===========  ====================  ==============================
 
 Every macro spans y = 125.952 to 159.552 um in place-9. The row is placed on the highest M4
@@ -706,8 +706,10 @@ tracks. It therefore sits up to 48 nm below the north edge (18 nm in place-9), w
 fits.
 
 Along the 252.720 um of the core, the macros take 75.24 um (30%). With the four channels
-(34.56 um) and 10.8 um of rows between each end of the row and the west or east edge, the
-macro groups take 131.4 um. The remaining 121.32 um between ``u_luma_sram_p1_g2`` and
+(34.56 um), 10.8 um of rows between the west edge and the row and 14.256 um between the row and
+the east edge, the macro groups take 134.86 um. The east gap keeps every macro where it stood
+from the west edge of the narrower core of place-7, so that the M5 straps cross the macros and
+channels as they did there (see Power grid). The remaining 117.86 um between ``u_luma_sram_p1_g2`` and
 ``u_chroma_sram_g0`` hold the ``mem_`` pins, 2.16 um clear of the macros on both sides. The
 row is 33.6 um high, 21% of the core height, and leaves 125.1 um below it to standard cells.
 
@@ -724,8 +726,8 @@ Pins
 
 The pins are placed by edge, on M4 on the west and east edges and on M5 on the north and south
 edges, at least two tracks (0.096 um) apart. The ``mem_`` pins are held to the field between the
-luma and chroma groups (x = 89.47 to 206.47 um in place-9). At that spacing the pin field is
-26% full and the west edge 23%.
+luma and chroma groups (x = 89.47 to 203.02 um in place-9). At that spacing the pin field is
+27% full and the west edge 23%.
 
 =====  =====  ====  =================================================================
 Edge   Layer  Pins  Ports
@@ -756,7 +758,7 @@ M2     rails       0.018     0.54      on row edges    1 of 7 a row (14%)
 M5     vertical    0.12      5.4       47              376 of 5,193 (7.2%)
 M6     horizontal  0.288     5.4       30              348 of 2,438 (14.3%)
 M7     vertical    0.544     10.8      24              460 of 3,895 (11.8%)
-M8     horizontal  1.6       21.6      7 and 8         supply only
+M8     horizontal  1.6       21.6      8               supply only
 M9     vertical    1.6       21.6      12, with pins   supply only
 =====  ==========  ========  ========  ==============  =====================
 
@@ -765,8 +767,10 @@ the layer's minimum spacing, counted over the whole core. M3 and M4 carry no str
 strap widths are values from each layer's width table in the kit. The M5 pitch of 5.4 um plus
 the 0.312 um of a strap pair is less than the macro width of 8.36 um, so a whole pair of M5
 straps crosses every macro wherever it sits. The pitch then doubles on M7 (10.8 um) and again
-on the M8 and M9 mesh (21.6 um). The strap counts are those of the power grid of place-9, and
-the tracks taken were counted on the narrower core of place-7.
+on the M8 and M9 mesh (21.6 um). The M8 offset of 3.6 um puts a VDD strap and a VSS strap
+along the top of the macro row, whose channel rows and macro clock buffers lie farthest from the
+other straps. The strap counts are those of the power grid of place-9, and the tracks taken
+were counted on the narrower core of place-7.
 
 The grid builder's default via arrays on V6 to V8 break the kit's cut spacing, so the script
 sets the cut pitch: 0.078 um on V6 and V7 (the V7 cut of 0.032 um plus its spacing of 0.046 um)

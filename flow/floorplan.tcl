@@ -73,7 +73,11 @@ foreach group {0 1 2} {
 }
 set luma_east $x
 
-set x [expr {$core_x1 - $side_gap - $macro_width}]
+# The chroma group keeps its distance from the west edge of the narrower core of release 1.0,
+# so that the M5 strap pattern crosses it as it did there. At 10.8 um from the east edge a
+# VSS strap overhangs the ends of the chroma channel's rows by 30 nm and gets no via to them.
+set east_gap [expr {$side_gap + round(3.456 * $dbu)}]
+set x [expr {$core_x1 - $east_gap - $macro_width}]
 dict set macro_x u_chroma_sram_g2.u_macro $x
 dict set orientation u_chroma_sram_g2.u_macro R0
 set x [expr {$x - $channel - $macro_width}]
