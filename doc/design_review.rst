@@ -188,8 +188,8 @@ the depths reach, the Reference cache section of the specification and both Murp
        still fill about 53.9% of the old core, so no depth that meets the goal keeps 53%
        there. Release 1.0's layouts keep the old core at 54.85%, which its floorplan check
        listed in ``signoff/pending`` (``floorplan_utilization``).
-     - the floorplan check on place-9 (53.18%) and in CI; the ``die_area_um2`` goal on eco-2
-       (40,670 um2); sign-off ``slack`` on eco-2 (+27.0 ps of setup at SS)
+     - the floorplan check on place-9 and place-10 (53.18%) and in CI; the ``die_area_um2``
+       goal on eco-2 (40,670 um2); sign-off ``slack`` on eco-2 (+27.0 ps of setup at SS)
 
 The deeper luma queue also lengthens the lookup's write into its entries, since the hit
 decision now drives a larger write decode. In ``ref_fetch`` synthesized alone with the flow's
@@ -393,7 +393,7 @@ assumed the old margin.
        from the east edge), so the M5 straps cross it as before, and the warnings are gone. The
        M8 offset of 3.6 um puts a VDD and a VSS strap along the top of the macro row. With
        both, the same estimate gave 1.43% on VDD and 1.42% on VSS.
-     - the power grid stage of place-9 (no PDN-0195); sign-off ``ir`` on the closed layout
+     - the power grid stage of place-10 (no PDN-0195); sign-off ``ir`` on the closed layout
    * - 29
      - ``runs/signoff.csv`` holds the core area of the old layout (38,900.1 um2), 3.1% below
        the new one, so sign-off's ``record`` check cannot pass on the new layout against it.

@@ -660,7 +660,7 @@ M5 grids, and the M2 tracks, which repeat every row from the die origin, keep th
 every row.
 
 ======================================  ===============================================
-Quantity                                place-9
+Quantity                                place-10
 ======================================  ===============================================
 standard-cell area, synthesized         18,807.5 um2
 macro area                              2,528.1 um2
@@ -687,7 +687,7 @@ that its pins face those of the odd-row macro (``p1``) across a channel of 8.64 
 under the ``mem_`` pins. Macros whose pin edges face away from each other abut.
 
 =========================  ===========  ====================  ==============================
-Macro                      Orientation  x (um), place-9       Pins face
+Macro                      Orientation  x (um), place-10      Pins face
 =========================  ===========  ====================  ==============================
 ``u_luma_sram_p0_g0``      MY           11.232 to 19.592      east, luma channel 0
 ``u_luma_sram_p1_g0``      R0           28.232 to 36.592      west, luma channel 0
@@ -700,9 +700,9 @@ Macro                      Orientation  x (um), place-9       Pins face
 ``u_chroma_sram_g2``       R0           230.536 to 238.896    west, chroma channel
 =========================  ===========  ====================  ==============================
 
-Every macro spans y = 125.952 to 159.552 um in place-9. The row is placed on the highest M4
+Every macro spans y = 125.952 to 159.552 um in place-10. The row is placed on the highest M4
 track position that leaves the macros inside the core, so that their M4 pins lie on the M4
-tracks. It therefore sits up to 48 nm below the north edge (18 nm in place-9), where no row
+tracks. It therefore sits up to 48 nm below the north edge (18 nm in place-10), where no row
 fits.
 
 Along the 252.720 um of the core, the macros take 75.24 um (30%). With the four channels
@@ -726,7 +726,7 @@ Pins
 
 The pins are placed by edge, on M4 on the west and east edges and on M5 on the north and south
 edges, at least two tracks (0.096 um) apart. The ``mem_`` pins are held to the field between the
-luma and chroma groups (x = 89.47 to 203.02 um in place-9). At that spacing the pin field is
+luma and chroma groups (x = 89.47 to 203.02 um in place-10). At that spacing the pin field is
 27% full and the west edge 23%.
 
 =====  =====  ====  =================================================================
@@ -769,7 +769,7 @@ the 0.312 um of a strap pair is less than the macro width of 8.36 um, so a whole
 straps crosses every macro wherever it sits. The pitch then doubles on M7 (10.8 um) and again
 on the M8 and M9 mesh (21.6 um). The M8 offset of 3.6 um puts a VDD strap and a VSS strap
 along the top of the macro row, whose channel rows and macro clock buffers lie farthest from the
-other straps. The strap counts are those of the power grid of place-9, and the tracks taken
+other straps. The strap counts are those of the power grid of place-10, and the tracks taken
 were counted on the narrower core of place-7.
 
 The grid builder's default via arrays on V6 to V8 break the kit's cut spacing, so the script

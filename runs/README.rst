@@ -294,6 +294,26 @@ explain the runs that changed the flow.
      - sign-off drc PASS
      - 152,263 cells, 545 SLVT
      - release_affine_mc_eco.txt; README, Release 1.0
+   * - place-9
+     - 7537ed4
+     - floorplan to the clock tree with the core widened into the die's margin (53.18%); stopped in the tree's setup stage after design review finding 28
+     - 0.0 after placement
+     - 0.0
+     -
+     -
+     -
+     - 20,090 (56.4%), 145,984 cells
+     - core_widening.rst
+   * - place-10
+     - 25d038d
+     - floorplan to placement with the chroma macros at their old place in the strap pattern and M8 straps over the macro row
+     - 0.0
+     - 0.0
+     -
+     -
+     -
+     - 20,074 (56.3%), 145,940 cells
+     - core_widening.rst
 
 The picture ``route.png`` is the GDS of eco-3 (M3 to M7 of the top cell), drawn by
 ``scripts/gds_image.py``, and ``eco_kit.png`` that of kit-1. eco-2 swapped Vt only and had

@@ -1,0 +1,86 @@
+==================================================
+The wider core: place-9, place-10 and route-4
+==================================================
+
+Release 1.0's layouts start at 54.85% of their core, against the specification's 53%. The
+queues of 48 and 12 entries that meet the miss-streaming goal added 705 um2 of synthesized
+cells after the outline was frozen, and the die-area goal keeps the die at 253.584 x 160.380
+um. Until then the core sat 2.16 um inside the die on every side, and that margin holds only
+the pins. The floorplan now keeps the die and widens the core into the margin, to 0.432 um
+(one step of 8 sites) from the west and east edges and 0.81 um (three rows) from the north and
+south ones: 252.720 x 158.760 um, which the same cells and macros fill to 53.18%. The RTL, the
+constraints and every later stage of the flow are unchanged, so the whole frozen design is
+built and closed again from the floorplan on.
+
+The floorplan check holds the new core. Run on the global placement of clean-1, with the old
+core, it fails::
+
+    MISS utilization            54.85% of 38900.1 um2 (cells 18807.5, macros 2528.1) (listed in signoff/pending)
+    MISS outline                die 253.584 x 160.380 um, core 249.264 x 156.060 um
+    1 of 10 checks failed on .../build/flow/global_place.odb, 1 listed misses
+
+and on place-9's global placement, with the row gone from ``signoff/pending``, all ten pass::
+
+    ok   utilization            53.18% of 40121.8 um2 (cells 18807.5, macros 2528.1)
+    ok   outline                die 253.584 x 160.380 um, core 252.720 x 158.760 um
+    ok   aspect                 1.592 : 1
+    0 of 10 checks failed on build/flow/global_place.odb, 0 listed misses
+
+``make ci-flow`` (six threads, synthesis rebuilt) on the same commit gave the same ten passes.
+
+place-9: the first wider core
+=============================
+
+place-9 is ``make global_route`` on commit 7537ed4, from the floorplan on, with synthesis
+taken from clean-1 (the same RTL and scripts). The power grid stage warned nine times::
+
+    [WARNING PDN-0195] Removing 3 via(s) between M2 and M5 at (232.8870 um, 125.0100 um) for VSS
+
+The placement itself was as good as before or better:
+
+==========================================  ====================  ====================
+Figure                                      clean-1 (old core)    place-9
+==========================================  ====================  ====================
+global placement, worst setup and TNS       -12.9 ps, -70.8 ps    -12.5 ps, -17.5 ps
+after placement: cells with taps            145,687               145,984
+after placement: cell area, utilization     20,079.0 um2, 58.1%   20,090.2 um2, 56.4%
+after placement: setup at SS                0 failing             0 failing
+clock tree: setup before its repair         -66.9 ps              -24.3 ps
+hold buffers at FF, functional mode         6,366                 5,922
+hold buffers at FF, shift mode              75                    27
+==========================================  ====================  ====================
+
+The change was read by a reviewer who had no part in it (design review, finding 28). The
+strap pattern starts at the west edge of the core, and the chroma macros, placed from the east
+edge, had moved 3.456 um along its 5.4 um pitch. A VSS strap on M5 then ended 30 nm beyond the
+row ends of the chroma channel, where its via stacks were removed (the nine warnings above),
+and ``u_chroma_sram_g2`` was crossed by one strap pair instead of two. The top VDD strap on M8
+had also moved to 20.2 um below the north edge. An estimate of the static drop with release
+1.0's instance powers moved onto the new grid gave 15.82 mV on VDD at
+``u_chroma_sram_g2_clock_buffer``, 2.51% against 2.5%, where release 1.0 signed off at 2.28%.
+place-9 was stopped during the clock tree's setup stage, and its databases were not kept.
+
+place-10: the macros keep their place in the strap pattern
+==========================================================
+
+Commit 25d038d puts the chroma group 14.256 um from the east edge, so that every macro keeps
+its distance from the west edge of the core and the M5 straps cross the macros and channels
+exactly as in release 1.0. The M8 offset moves from 5.4 to 3.6 um, which puts a VDD strap
+(y = 157.61 to 159.21 um) and a VSS strap (154.81 to 156.41 um) along the top of the macro row.
+The same estimate then gave 1.43% on VDD and 1.42% on VSS. The power grid stage built with no
+warning, and ``check_power_grid`` found every shape of both nets connected.
+
+place-10 is ``make global_route`` on commit 25d038d from the floorplan on, eight threads.
+
+==========================================  ====================
+Figure                                      place-10
+==========================================  ====================
+global placement, worst setup and TNS       -31.1 ps, -155.6 ps
+after placement: cells with taps            145,940
+after placement: cell area, utilization     20,073.5 um2, 56.3%
+after placement: setup at SS                0 failing
+==========================================  ====================
+
+The least slack per unit after placement was +8.0 ps in vector derivation (``round_sum`` to
+``chroma_sum``), +10.4 ps into reference fetch (``descriptor`` to ``probe``) and +14.0 ps in the
+chroma interpolator, as in place-8.

@@ -40,7 +40,7 @@ first release run of `affine_mc_eco` failed its `rtl` check once, and a second p
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | same RTL | met; three survivors, see below |
 | Synthesized cells | sign-off ceiling 153,000 (estimate 51,000) | 148,370 (133,530 without buffers and ties) | 152,137 in the frozen layout netlist, which stands for synthesis (134,068 without buffers and ties) | met; 2.9 times the estimate |
 | Outline | die at most 40,670 um2, 1.6:1 | die 253.584 x 160.380 um (40,670 um2), core 1.597:1 | kept: 40,670 um2 | met |
-| Starting utilization | 53% | 54.85% of the frozen core | | open in the signed-off layouts; met by the flow since the core was widened: 53.18% in place-9, whose layout is not yet signed off |
+| Starting utilization | 53% | 54.85% of the frozen core | | open in the signed-off layouts; met by the flow since the core was widened: 53.18% in place-10, whose layout is not yet signed off |
 | Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | no failing endpoint | +27.0 ps (func), +7,061 ps (shift) | +24.8 ps (func), +7,043 ps (shift) | met |
 | Hold at every corner | no failing endpoint | +14.7 / +6.2 / +1.25 ps at SS / TT / FF (func); +16.4 / +6.3 / +1.18 ps (shift) | +17.6 / +8.9 / +3.1 ps (func); +19.3 / +9.0 / +3.1 ps (shift) | met |
 | Setup reserve for the kit update | at least 20 ps at SS | +27.0 ps | used: +24.8 ps left | met |
@@ -101,9 +101,10 @@ Open and weak points:
   cells after the outline was frozen. The flow now keeps the frozen die and widens the core
   into the die's margin (0.432 um to the west and east edges, 0.81 um to the north and south
   ones; specification, Outline), which gives 53.18%, and the row is gone from
-  `signoff/pending`. The whole design is being closed again on that floorplan (place-9 and
-  later runs in `runs/README.rst`); until it signs off, the signed-off design is release
-  1.0's.
+  `signoff/pending`. The chroma macros keep their place in the strap pattern and an M8 strap
+  pair runs over the macro row, for the static drop (design review, finding 28). The whole
+  design is being closed again on that floorplan (place-10 and later runs in
+  `runs/README.rst`); until it signs off, the signed-off design is release 1.0's.
 - The last misses were mended on the routed database, not at their causes: the flow repairs
   hold after the tree at FF alone, and its last design-rule repair comes before the global
   route's setup repair. A full rerun of the flow reproduces route-3 and then relies on the
