@@ -84,3 +84,26 @@ after placement: setup at SS                0 failing
 The least slack per unit after placement was +8.0 ps in vector derivation (``round_sum`` to
 ``chroma_sum``), +10.4 ps into reference fetch (``descriptor`` to ``probe``) and +14.0 ps in the
 chroma interpolator, as in place-8.
+
+route-4: clock tree and global route
+====================================
+
+route-4 continues place-10 on the same commit and build folder: the clock tree with its hold
+stages (``make global_route``), then ``make route``, both with eight threads.
+
+==========================================  ====================  ====================
+Figure                                      clean-1 (old core)    route-4
+==========================================  ====================  ====================
+hold buffers at FF, functional mode         6,366                 5,767
+hold buffers at FF, shift mode              75                    35
+setup at SS after the tree's setup stage    +10.0 ps              +7.2 ps
+global route: setup before its repair       -33.3 ps, 672         -34.4 ps, 138
+                                            endpoints             endpoints
+global route: cells resized by the repair   174                   86
+global route: setup after its repair        +5.3 ps               +5.3 ps
+global route: overflow                      0                     0
+global route: wire length                   1,066,882 um          1,070,462 um
+==========================================  ====================  ====================
+
+Global routing uses M2 to 63.7%, M3 to 45.7%, M4 to 40.3%, M5 and M6 to 12.7% and 13.8%, and
+M7 to 0.6%, with no overflow on any layer.

@@ -17,6 +17,11 @@ the kit-update ECO.
 
 ## Targets and results
 
+The table gives the figures of release 1.0, whose layouts have the narrower core. Since commit
+7537ed4 the flow widens the core inside the same die, so that the cells start at 53% (Status),
+and the design is being closed again on that floorplan. Its layout is not signed off yet, and
+only the starting utilization in the table comes from it.
+
 The frozen design's figures come from the whole `make signoff` of eco-3 (commit a67227b, RTL of
 commit 0f87251): `signoff run --record` (SIGNOFF PASS) and the own checks. The kit-update ECO's
 figures come from `make signoff-eco` of kit-1, run beside it on the same commit; its only
@@ -67,7 +72,7 @@ self-checking top-level bench (twelve runs, written from the specification indep
 the RTL) matches every output beat with the reference model. The Murphi models of the tile
 protocol pass, and eleven deliberately broken variants each fail (`make model`, outside CI).
 
-Closed:
+Closed, for release 1.0 (commit 993157f):
 
 - The frozen design `affine_mc` is signed off: eco-3 gives SIGNOFF PASS (28 checks pass, the
   rest not applicable) and passes the own checks. eco-3 is route-3 with eco-2's Vt swaps and a
@@ -92,6 +97,9 @@ Closed:
 
 Open and weak points:
 
+- The layout of the current floorplan (wider core, since commit 7537ed4) is not closed. route-4
+  has reached the stage given in `runs/core_widening.rst`; the Vt ECO, the routed ECO, the
+  sign-off of both levels and their own checks are still to run on it.
 - The `rtl` check of sign-off failed once on the ECO's database (release-2, section Release
   1.0) and passed in three other runs on the same database and configuration; the cause of
   that one failure is not known.
