@@ -314,6 +314,16 @@ explain the runs that changed the flow.
      -
      - 20,074 (56.3%), 145,940 cells
      - core_widening.rst
+   * - route-4
+     - 25d038d
+     - place-10 with the clock tree, global route and detailed route, filled; no ECO yet
+     - +5.3 at global route
+     - 0.0
+     -
+     - 0
+     - 40,024 to 0 in seven iterations (router); 0 antenna violations
+     - 151,427 cells after the global route; 179,640 fill
+     - core_widening.rst
 
 The picture ``route.png`` is the GDS of eco-3 (M3 to M7 of the top cell), drawn by
 ``scripts/gds_image.py``, and ``eco_kit.png`` that of kit-1. eco-2 swapped Vt only and had

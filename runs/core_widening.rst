@@ -107,3 +107,23 @@ global route: wire length                   1,066,882 um          1,070,462 um
 
 Global routing uses M2 to 63.7%, M3 to 45.7%, M4 to 40.3%, M5 and M6 to 12.7% and 13.8%, and
 M7 to 0.6%, with no overflow on any layer.
+
+route-4: detailed route
+=======================
+
+``make route`` started at 02:01 and wrote the routed, filled database at 05:17, eight threads:
+
+==========================================  ====================  ====================
+Figure                                      clean-1 (old core)    route-4
+==========================================  ====================  ====================
+router violations after each iteration      40,326, 4,508,        40,024, 4,289,
+                                            3,009, 59, 7, 7, 0    2,626, 82, 11, 11, 0
+detailed route, elapsed                     2 h 58 min            2 h 59 min
+detailed route, peak memory                 45.6 GB               44.7 GB
+antenna check                               0 violations          0 violations
+filler and decap cells                      172,828 (route-3)     179,640
+==========================================  ====================  ====================
+
+Not yet run on route-4: the Vt ECO, the routed ECO, the final database and GDS, sign-off of
+``affine_mc`` and its own checks, and the kit-update ECO with its sign-off. Until they pass,
+release 1.0 stays the signed-off design.

@@ -97,9 +97,10 @@ Closed, for release 1.0 (commit 993157f):
 
 Open and weak points:
 
-- The layout of the current floorplan (wider core, since commit 7537ed4) is not closed. route-4
-  has reached the stage given in `runs/core_widening.rst`; the Vt ECO, the routed ECO, the
-  sign-off of both levels and their own checks are still to run on it.
+- The layout of the current floorplan (wider core, since commit 7537ed4) is not closed.
+  route-4 is routed and filled with no router violation (`runs/core_widening.rst`); the Vt
+  ECO, the routed ECO, the sign-off of both levels and their own checks are still to run on
+  it.
 - The `rtl` check of sign-off failed once on the ECO's database (release-2, section Release
   1.0) and passed in three other runs on the same database and configuration; the cause of
   that one failure is not known.
