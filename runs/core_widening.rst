@@ -124,6 +124,25 @@ antenna check                               0 violations          0 violations
 filler and decap cells                      172,828 (route-3)     179,640
 ==========================================  ====================  ====================
 
-Not yet run on route-4: the Vt ECO, the routed ECO, the final database and GDS, sign-off of
+Not yet run on route-4 when it was routed: the Vt ECO (below), the routed ECO, the final database and GDS, sign-off of
 ``affine_mc`` and its own checks, and the kit-update ECO with its sign-off. Until they pass,
 release 1.0 stays the signed-off design.
+
+route-4: Vt ECO
+===============
+
+``make eco`` (05:19 to 05:27, eight threads) wrote both lists of Vt swaps on route-4's routed
+database. The routed ECO that applies them, and that adds hold buffers where no swap is left,
+has not run.
+
+==========================================  ====================  ====================
+Figure                                      clean-1 (old core)    route-4
+==========================================  ====================  ====================
+routed, at SS: setup, hold                  +7.4 ps, -35.8 ps     +5.6 ps, -8.6 ps
+setup swaps to SLVT; setup at SS after      91; +27.0 ps          66; +26.9 ps
+routed, at FF: hold                         -9.9 ps               -9.0 ps
+hold swaps to a slower Vt; hold at FF       81; -6.2 ps           108; -3.0 ps
+after
+paths below 3 ps of hold with no cell left  9                     38
+to slow
+==========================================  ====================  ====================

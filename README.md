@@ -98,9 +98,9 @@ Closed, for release 1.0 (commit 993157f):
 Open and weak points:
 
 - The layout of the current floorplan (wider core, since commit 7537ed4) is not closed.
-  route-4 is routed and filled with no router violation (`runs/core_widening.rst`); the Vt
-  ECO, the routed ECO, the sign-off of both levels and their own checks are still to run on
-  it.
+  route-4 is routed and filled with no router violation, and its Vt swaps are listed (+26.9 ps
+  at SS after them, `runs/core_widening.rst`); the routed ECO, the sign-off of both levels and
+  their own checks are still to run on it.
 - The `rtl` check of sign-off failed once on the ECO's database (release-2, section Release
   1.0) and passed in three other runs on the same database and configuration; the cause of
   that one failure is not known.
