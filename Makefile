@@ -142,7 +142,7 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
 
 # Vt-only timing ECO on the routed database: setup and clock leaves at the slow corner, then
 # hold at the fast one, each in a session of its own; each writes a list of swaps
-ECO_SCRIPTS := flow/platform.tcl flow/eco.tcl flow/eco_swaps.tcl constraints/func.sdc
+ECO_SCRIPTS := flow/platform.tcl flow/eco.tcl flow/eco_swaps.tcl flow/routed.tcl constraints/func.sdc
 $(FLOW_DIR)/eco_setup.inputs: $(FLOW_DIR)/route.odb $(ECO_SCRIPTS) FORCE
 	$(content_stamp)
 
@@ -160,7 +160,7 @@ FINAL_SOURCE ?= eco_route.odb
 FINAL_SWAPS ?=
 $(FLOW_DIR)/final.inputs: private STAGE_SETTINGS = FINAL_SOURCE=$(FINAL_SOURCE) FINAL_SWAPS=$(FINAL_SWAPS)
 $(FLOW_DIR)/final.inputs: $(FLOW_DIR)/$(FINAL_SOURCE) $(addprefix $(FLOW_DIR)/,$(FINAL_SWAPS)) flow/platform.tcl \
-  flow/final.tcl flow/eco_swaps.tcl FORCE
+  flow/final.tcl flow/eco_swaps.tcl flow/routed.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.inputs

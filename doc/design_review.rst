@@ -400,3 +400,37 @@ assumed the old margin.
      - low
      - A whole ``signoff run --record`` of the closed layout writes the new figures.
      - sign-off ``record`` on the closed layout
+
+
+Findings from the sign-off of eco-4
+===================================
+
+These come from comparing the flow's own timing of eco-4's final database with sign-off's
+reports of the same database, path by path (``runs/core_widening.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 30
+     - The port budgets count from the register whose clock arrives nearest the mean, which the
+       SDC picks when it is read. The flow's routed sessions (Vt ECO, routed ECO, final report,
+       ECO timing) read the SDC before the SPEF, so the pick followed the tree without its
+       wires: at FF it took a register whose routed arrival lay 7.2 ps after the mean (187.3
+       against 180.1 ps), and at SS one that gave outputs 9.9 ps more setup slack than
+       sign-off's pick (+28.2 against +18.3 ps on ``mem_arvalid``). The flow read +5.5 ps of removal on ``rst_n`` and +4.8 ps of hold on
+       ``cmd_cpmv_l0[103]`` where sign-off read -1.7 and -2.4 ps; sign-off's slack check failed
+       on 50 input paths at FF and one at SS, and setup at SS was +18.3 ps (``mem_arvalid``)
+       against the 20 ps reserve, where the flow had read +26.2 ps.
+     - high
+     - Fixed in the flow: every session on a routed database opens it without constraints,
+       reads the SPEF, and only then the SDC (``flow/routed.tcl``), and it stops if the SDC
+       would come first. Read that way, the flow's timing of eco-4 gave sign-off's figures
+       (-1.66 ps on ``rst_n``, -2.35 ps on ``cmd_cpmv_l0[103]`` at FF, +18.31 ps at SS). The stages before routing
+       still read the SDC before any parasitics; their pick is undone by the routed ones.
+     - eco-5 and its sign-off ``slack``

@@ -31,7 +31,7 @@ check-banned: $(KIT_DIR)/banned_cells.txt
 ECO_DIR ?= build/flow_eco
 KIT_ENV = KIT_RC=$(KIT_DIR)/setRC.tcl KIT_RULES=$(KIT_DIR)/rcx_patterns.rules KIT_BANNED=$(KIT_DIR)/banned_cells.txt
 KIT_SCRIPTS := eco/kit_edits.tcl flow/platform.tcl flow/eco_route.tcl flow/eco_place.tcl flow/eco.tcl flow/eco_swaps.tcl \
-  flow/final.tcl constraints/func.sdc
+  flow/final.tcl flow/routed.tcl constraints/func.sdc
 
 .PHONY: eco-kit eco-kit-gds
 

@@ -10,7 +10,8 @@
 # and GDS (sign-off's lvs, gds/wires).
 source $::env(FLOW_SOURCE)/platform.tcl
 set ::clock_tree_built 1
-open_stage [expr {[info exists ::env(ECO_DATABASE)] ? $::env(ECO_DATABASE) : "$flow_dir/route.odb"}]
+source $::env(FLOW_SOURCE)/routed.tcl
+open_routed [expr {[info exists ::env(ECO_DATABASE)] ? $::env(ECO_DATABASE) : "$flow_dir/route.odb"}]
 set block [ord::get_db_block]
 set target [file rootname $::env(ECO_TARGET)]
 set corner [lindex $corners 0]
@@ -37,14 +38,14 @@ set clock_slew_slow 60
 
 # Parasitics come from the flow's own extraction, written as SPEF and read back, which is how
 # sign-off reads them: on route-1 the annotation in memory of the same extraction gave 34 ps
-# more setup slack at the slow corner than its SPEF did (+34.9 against +1.2 ps).
+# more setup slack at the slow corner than its SPEF did (+34.9 against +1.2 ps). The constraints
+# follow them (flow/routed.tcl).
 proc read_routed_parasitics {spef} {
-  global rules corners
+  global rules mode
   extract_parasitics -ext_model_file $rules
   write_spef $spef
-  foreach corner $corners {
-    read_spef -corner $corner $spef
-  }
+  read_routed_spef $spef
+  read_routed_constraints $mode
 }
 
 proc report_state {label} {

@@ -27,7 +27,7 @@ proc footprint {master_name} {
   return $base
 }
 
-open_stage $::env(ECO_SOURCE)
+open_routed $::env(ECO_SOURCE)
 set block [ord::get_db_block]
 if {[info exists ::env(ECO_SWAPS)]} {
   foreach list $::env(ECO_SWAPS) {
@@ -37,15 +37,17 @@ if {[info exists ::env(ECO_SWAPS)]} {
 
 # Timing before the edits comes from the source's own extraction, read as sign-off reads it. The
 # stage itself never extracts before it writes the database: a database written after
-# extract_parasitics lost 15 of the router's M2 patches in its DEF and GDS.
+# extract_parasitics lost 15 of the router's M2 patches in its DEF and GDS. The constraints come
+# after the parasitics (flow/routed.tcl); the kit update's edits time nothing and read no SPEF.
 if {[info exists ::env(ECO_SOURCE_SPEF)]} {
-  foreach corner_name $corners {
-    read_spef -corner $corner_name $::env(ECO_SOURCE_SPEF)
-  }
+  read_routed_spef $::env(ECO_SOURCE_SPEF)
+  read_routed_constraints $mode
   puts "eco route before the edits, $corner corner:"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
+} else {
+  read_routed_constraints $mode none
 }
 
 set masters_before [masters $block]

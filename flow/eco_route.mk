@@ -3,7 +3,7 @@
 ECO_ROUTE_EDITS ?= flow/eco_closure_edits.tcl
 ECO_ROUTE_SWAPS ?= eco_setup.swaps eco.swaps
 ECO_ROUTE_SCRIPTS := flow/platform.tcl flow/eco_route.tcl flow/eco_place.tcl flow/eco_swaps.tcl \
-  flow/eco_timing.tcl constraints/func.sdc constraints/shift.sdc
+  flow/eco_timing.tcl flow/routed.tcl constraints/func.sdc constraints/shift.sdc
 ECO_ROUTE_CHECKS := func_slow func_fast shift_slow shift_fast
 # The routing session runs alone: it holds about the memory of a full route, and its thread
 # count is pinned, since the router's result depends on it.
@@ -22,7 +22,7 @@ $(FLOW_DIR)/eco_route.inputs: $(FLOW_DIR)/route.odb $(addprefix $(FLOW_DIR)/,$(E
 
 # extraction of the source, which the timing session writes when its SPEF is missing
 $(FLOW_DIR)/eco_source.spef: $(FLOW_DIR)/route.odb $(addprefix $(FLOW_DIR)/,$(ECO_ROUTE_SWAPS)) \
-  flow/eco_timing.tcl flow/platform.tcl
+  flow/eco_timing.tcl flow/routed.tcl flow/platform.tcl
 	rm -f $@
 	CORNERS=slow TIMING_MODE=func TIMING_DATABASE=$(FLOW_DIR)/route.odb \
 	  TIMING_SWAPS="$(addprefix $(FLOW_DIR)/,$(ECO_ROUTE_SWAPS))" TIMING_SPEF=$@ \

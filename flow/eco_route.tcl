@@ -4,6 +4,7 @@ set ::clock_tree_built 1
 set target [file rootname $::env(ECO_TARGET)]
 set corner [lindex $corners 0]
 source $::env(FLOW_SOURCE)/eco_swaps.tcl
+source $::env(FLOW_SOURCE)/routed.tcl
 
 # The stage runs in one session, or in two (ECO_STEP place, then route) that pass on a database
 # with the edits placed and the changed nets' wires removed. The routing session then holds no

@@ -3,17 +3,10 @@ source $::env(FLOW_SOURCE)/platform.tcl
 set ::clock_tree_built 1
 set mode $::env(TIMING_MODE)
 
-# open_stage reads the functional constraints. A mode is never loaded over another: replacing
-# the csr clock and its port budgets in one session crashed OpenSTA.
-if {$mode eq "func"} {
-  open_stage $::env(TIMING_DATABASE)
-} else {
-  read_db $::env(TIMING_DATABASE)
-  source $platform/setRC.tcl
-  set_layer_rc -layer M8 -resistance 8.4e-3
-  set_layer_rc -layer M9 -resistance 8.9e-3
-  read_sdc constraints/$mode.sdc
-}
+# One mode a session, read after the parasitics (flow/routed.tcl). A mode is never loaded over
+# another: replacing the csr clock and its port budgets in one session crashed OpenSTA.
+source $::env(FLOW_SOURCE)/routed.tcl
+open_routed $::env(TIMING_DATABASE)
 set block [ord::get_db_block]
 
 source $::env(FLOW_SOURCE)/eco_swaps.tcl
@@ -30,9 +23,8 @@ if {![file exists $spef]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
 }
-foreach corner $corners {
-  read_spef -corner $corner $spef
-}
+read_routed_spef $spef
+read_routed_constraints $mode
 
 set label "$mode [lindex $corners 0]"
 puts "eco timing $label:"

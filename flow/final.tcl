@@ -1,7 +1,8 @@
 # Final database, netlist and parasitics of affine_mc, with a timing report at the slow corner
 source $::env(FLOW_SOURCE)/platform.tcl
 set ::clock_tree_built 1
-open_stage $flow_dir/$::env(FINAL_SOURCE)
+source $::env(FLOW_SOURCE)/routed.tcl
+open_routed $flow_dir/$::env(FINAL_SOURCE)
 set block [ord::get_db_block]
 
 # the ECO's Vt swaps, in the order of its stages
@@ -25,10 +26,10 @@ if {![file exists $flow_dir/final.spef]} {
 }
 
 # The report reads the SPEF back, as sign-off does: the annotation that extraction leaves in
-# memory read 34 ps more setup slack at the slow corner on route-1.
-foreach corner $corners {
-  read_spef -corner $corner $flow_dir/final.spef
-}
+# memory read 34 ps more setup slack at the slow corner on route-1. The constraints follow the
+# parasitics (flow/routed.tcl).
+read_routed_spef $flow_dir/final.spef
+read_routed_constraints $mode
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -324,6 +324,16 @@ explain the runs that changed the flow.
      - 40,024 to 0 in seven iterations (router); 0 antenna violations
      - 151,427 cells after the global route; 179,640 fill
      - core_widening.rst
+   * - eco-4
+     - 51d4d4a
+     - route-4 with its Vt swaps and the routed ECO; GDS; sign-off of affine_mc with --record: SIGNOFF FAIL, slack fails (50 input paths short of hold at FF, one at SS, setup +18.3 ps against the 20 ps reserve); own checks pass
+     - +18.3
+     - 0.0
+     - -2.35 (FF), -2.47 (SS); -2.46 in shift at FF
+     - 0
+     - 197, 34, 1, 1, 0 in the ECO's route; sign-off drc PASS
+     - 151,516 cells, 391 SLVT; 179,605 fill
+     - core_widening.rst; eco4_signoff.txt
 
 The picture ``route.png`` is the GDS of eco-3 (M3 to M7 of the top cell), drawn by
 ``scripts/gds_image.py``, and ``eco_kit.png`` that of kit-1. eco-2 swapped Vt only and had

@@ -146,3 +146,98 @@ after
 paths below 3 ps of hold with no cell left  9                     38
 to slow
 ==========================================  ====================  ====================
+
+eco-4: routed ECO and final database
+====================================
+
+eco-4 is ``make final`` and ``make gds`` on route-4's build folder, commit 51d4d4a (the flow
+files as 25d038d): the routed ECO applies both Vt lists, makes the closure edits at FF and
+then at SS, one corner a session, routes the changed nets at 14 threads, and writes the final
+database, netlist, SPEF and GDS. It ran alone on the machine from 05:51 to 07:18. The clean-1
+column is from ``clean_rebuild.rst``; a blank cell is a figure that clean-1's record does not
+give.
+
+==========================================  ====================  ====================
+Figure                                      clean-1 (old core)    eco-4
+==========================================  ====================  ====================
+FF, both Vt lists applied: hold                                   -1.3 ps
+hold buffers added at FF                    51 on 50 inputs       76 on 76 inputs (two
+                                                                  rounds: 66 and 10)
+nets split for slew at FF                   1                     1 (a BUFx10 in
+                                                                  ``u_luma_interp`` with
+                                                                  68 loads)
+FF after its edits: hold                                          +3.0 ps
+SS before its edits: setup, hold                                  +26.9 ps, +0.4 ps
+hold buffers added at SS; slew splits       4; 1                  1; 0
+nets routed again                           113                   157, none for pin access
+router markers after the sweep and each     240, 46, 0            197, 34, 1, 1, 0
+repair step
+ECO route at 14 threads: elapsed, peak      75 min, 46.8 GB       72 min (06:00 to 07:12),
+memory                                                            47.1 GB
+antenna check after the ECO route                                 0 violations
+final database at SS (flow's extraction):                         +26.2 ps, +5.1 ps
+setup, hold
+filler and decap cells                                            179,605
+==========================================  ====================  ====================
+
+The floorplan check and the SLVT share, run on eco-4's final database beside its sign-off,
+pass: 53.18% starting utilization, the new outline, 16 chains of 1,264 to 1,265 flops, and
+391 SLVT cells of 151,516 standard cells (0.26%).
+
+eco-4: sign-off and the port budgets' reference
+===============================================
+
+``signoff run signoff/affine_mc.toml --record -j 11`` on eco-4's final database, netlist and
+GDS (07:19 to 08:44), with the own checks beside it (``make -k own-checks SIGNOFF_JOBS=4``),
+gave SIGNOFF FAIL: 27 checks pass, ``slack`` fails (``eco4_signoff.txt``). The record that it
+wrote into ``signoff.csv`` was not kept. Every own check passed.
+
+==========================================  ==========================================
+Figure (sign-off of eco-4)                  Value
+==========================================  ==========================================
+setup at SS, func                           +18.3 ps (``mem_arvalid``), below the 20 ps
+                                            reserve
+hold at FF, func / shift                    -2.35 ps / -2.46 ps (``cmd_cpmv_l0[103]`` to
+                                            ``u_cmd_if.skid_command[216]``), 50 / 56
+                                            endpoints
+hold at SS, func / shift                    -2.47 ps / -2.21 ps (``scan_in[3]``), 1
+                                            endpoint
+removal at FF                               -1.66 ps (``rst_n`` to the core reset
+                                            synchronizer), 2 endpoints
+static IR drop                              1.43% (VDD), 1.42% (VSS), at most 2.5%
+power at SS under the workload              71.93 mW
+clock pin slew at TT                        29.1 ps
+registers on port paths, SS                 37.6 ps from the mean
+electrical                                  0 pins over; worst slew 309 ps against 320
+routing, drc, lvs, rtl, gatesim             pass (rtl: 20,272 of 20,355 registers
+                                            proved)
+own checks                                  floorplan 10 of 10, SLVT 0.26%, 16 chains
+                                            shift, 10 of 10 outputs known after reset,
+                                            idle power 4.7%
+==========================================  ==========================================
+
+The IR drop equals the estimate of design review finding 28 (1.43% and 1.42%).
+
+The flow's own timing of the same database read +26.2 ps of setup at SS and +3.1 ps of hold at
+FF, with none of these misses. The failing paths all start or end at ports, and the difference
+lies in the launch and capture of the ports: the SDC gives each port budget the clock arrival of
+the register nearest the mean (``at_mean_arrival``), chosen when the SDC is read. The flow's
+routed sessions opened the database with ``open_stage``, which reads the SDC before any
+parasitics, so the choice followed the tree without its wires. Sign-off reads its parasitics
+first. Probes on eco-4's final database and SPEF, one corner a session:
+
+==========================================  ====================  ====================
+Path                                        SDC before SPEF       SPEF before SDC
+==========================================  ====================  ====================
+FF: reference arrival of the port budgets   187.3 ps              180.1 ps
+FF: removal, ``rst_n``                      +5.50 ps              -1.66 ps
+FF: hold, ``cmd_cpmv_l0[103]``              +4.81 ps              -2.35 ps
+SS: worst setup; ``mem_arvalid``            +26.22 ps; +28.19 ps  +18.31 ps; +18.31 ps
+==========================================  ====================  ====================
+
+Read SPEF first, the flow's figures are sign-off's to the hundredth of a picosecond. The fix
+(design review, finding 30): every session on a routed database (Vt ECO, routed ECO, final
+report, ECO timing) opens it with ``open_routed``, reads the SPEF, and then the constraints
+(``flow/routed.tcl``), which stop the session if they would come first. The stages before
+routing keep their order; the routed sessions choose again. eco-5 is the rerun from the Vt ECO
+on route-4's routed database.
