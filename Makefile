@@ -189,11 +189,11 @@ views: $(VIEWS)/affine_mc_slow.lib $(VIEWS)/affine_mc_typical.lib $(VIEWS)/affin
 	cp $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.v $(FLOW_DIR)/final.spef $(VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 
-$(VIEWS)/affine_mc_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views.tcl constraints/func.sdc
+$(VIEWS)/affine_mc_%.lib: $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.spef flow/views.tcl flow/routed.tcl constraints/func.sdc
 	CORNERS=$* $(OPENROAD) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 
 # clock latency and skew at each stage, one corner a session
-clock-report-%: $(FLOW_DIR)/%.odb scripts/clock_report.tcl
+clock-report-%: $(FLOW_DIR)/%.odb scripts/clock_report.tcl flow/routed.tcl
 	for corner in slow typical fast; do \
 	  CORNERS=$$corner DATABASE=$< PARASITICS=$(if $(filter final,$*),$(FLOW_DIR)/final.spef,placement) \
 	  REPORT=$(FLOW_DIR)/clock_$*_$$corner.txt $(OPENROAD) scripts/clock_report.tcl > $(FLOW_DIR)/clock_$*_$$corner.log 2>&1 \

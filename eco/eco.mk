@@ -94,5 +94,5 @@ eco-views: $(ECO_VIEWS)/affine_mc_slow.lib $(ECO_VIEWS)/affine_mc_typical.lib $(
 	cp $(ECO_DIR)/final.gds $(ECO_DIR)/final.v $(ECO_DIR)/final.spef $(ECO_VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(ECO_VIEWS)/
 
-$(ECO_VIEWS)/affine_mc_%.lib: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/views.tcl constraints/func.sdc
+$(ECO_VIEWS)/affine_mc_%.lib: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/views.tcl flow/routed.tcl constraints/func.sdc
 	CORNERS=$* FLOW_DIR=$(ECO_DIR) $(OPENROAD) flow/views.tcl 2>&1 | tee $(ECO_DIR)/views_$*.log

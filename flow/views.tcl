@@ -18,13 +18,12 @@ foreach line [split [read $input] "\n"] {
 }
 close $input
 close $output
-# opened as open_stage does, with the view constraints
-read_db $flow_dir/final.odb
-source $platform/setRC.tcl
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# opened as a routed database: its SPEF first, then the view constraints, so that the port
+# budgets count from a register chosen on routed clock arrivals (flow/routed.tcl)
+source $::env(FLOW_SOURCE)/routed.tcl
+open_routed $flow_dir/final.odb
+read_routed_spef $flow_dir/final.spef
 read_sdc $views/timing_view.sdc
-read_spef $flow_dir/final.spef
 
 write_timing_model -library_name affine_mc_$corner $views/affine_mc_$corner.lib
 if {$corner eq "slow"} {

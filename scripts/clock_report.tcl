@@ -3,16 +3,20 @@
 # exits non-zero when a figure cannot be read.
 source $::env(FLOW_SOURCE)/platform.tcl
 set ::clock_tree_built 1
-open_stage $::env(DATABASE)
 set corner [lindex $corners 0]
 if {[llength $corners] != 1} {
   error "clock report: load one corner, not $corners"
 }
+# A routed database reads its SPEF before the constraints (flow/routed.tcl).
 if {$::env(PARASITICS) eq "placement"} {
+  open_stage $::env(DATABASE)
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
-  read_spef $::env(PARASITICS)
+  source $::env(FLOW_SOURCE)/routed.tcl
+  open_routed $::env(DATABASE)
+  read_routed_spef $::env(PARASITICS)
+  read_routed_constraints $mode
 }
 report_worst_slack -max -digits 1
 
