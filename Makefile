@@ -134,11 +134,15 @@ $(FLOW_DIR)/global_route.odb: $(FLOW_DIR)/global_route.inputs
 	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/global_route.log
 	$(call check_log,$(FLOW_DIR)/global_route.log)
 
+# The detailed route runs alone on the machine at a thread count of its own (about 45 GB at 8
+# threads, 3 h): the router's result depends on the count, so it is pinned and stamped.
+ROUTE_THREADS ?= 14
+$(FLOW_DIR)/route.inputs: private STAGE_SETTINGS = ROUTE_THREADS=$(ROUTE_THREADS)
 $(FLOW_DIR)/route.inputs: $(FLOW_DIR)/global_route.odb flow/platform.tcl flow/detail_route.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.inputs
-	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
+	openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 
 # Vt-only timing ECO on the routed database: setup and clock leaves at the slow corner, then
 # hold at the fast one, each in a session of its own; each writes a list of swaps

@@ -240,4 +240,37 @@ Read SPEF first, the flow's figures are sign-off's to the hundredth of a picosec
 report, ECO timing) opens it with ``open_routed``, reads the SPEF, and then the constraints
 (``flow/routed.tcl``), which stop the session if they would come first. The stages before
 routing keep their order; the routed sessions choose again. eco-5 is the rerun from the Vt ECO
-on route-4's routed database.
+on the routed database.
+
+route-5: the same build on a new machine
+========================================
+
+eco-4's build folder did not survive the machine, so route-5 is ``make route`` on commit
+b5b267a (the stages up to the detailed route as in 25d038d) from an empty build folder,
+started at 13:12. Synthesis, placement, the clock tree with its hold stages and the global
+route ran with eight threads and repeated route-4 exactly: 145,940 cells after placement,
+5,767 and 35 hold buffers after the tree, +7.2 ps at SS after the tree's setup stage, -34.4 ps
+over 138 endpoints before the global route's repair, 86 cells resized, +5.3 ps after it, and
+1,070,462 um of global wiring. The global route was written at 13:41, 29 minutes after the
+start.
+
+The detailed route first ran at eight threads and was stopped after 14 minutes, 40% into its
+first iteration (6 min 3 s in, with 6,894 violations), to be started again with 14 threads
+alone on the machine, which reached the same point with the same count in 3 min 22 s. The
+Makefile now pins that count (``ROUTE_THREADS``) and stamps it into the stage's inputs:
+
+==========================================  ====================  ====================
+Figure                                      route-4 (8 threads)   route-5 (14 threads)
+==========================================  ====================  ====================
+router violations after each iteration      40,024, 4,289,        40,024, 4,289,
+                                            2,626, 82, 11, 11, 0  2,626, 82, 11, 11, 0
+detailed route, elapsed                     2 h 59 min            38 min (14:01 to 14:39)
+detailed route, peak memory                 44.7 GB               47.0 GB
+antenna check                               0 violations          0 violations
+filler and decap cells                      179,640               179,640
+==========================================  ====================  ====================
+
+The router gave the same violations at every iteration with 14 threads as with eight. At its
+peak the machine had 1.2 GB of memory free and the swap was not touched. route-4's 2 h 59 min
+was not measured alone on the machine, and its log is lost with the folder, so the cause of
+the difference in time is not known.
