@@ -393,13 +393,15 @@ assumed the old margin.
        from the east edge), so the M5 straps cross it as before, and the warnings are gone. The
        M8 offset of 3.6 um puts a VDD and a VSS strap along the top of the macro row. With
        both, the same estimate gave 1.43% on VDD and 1.42% on VSS.
-     - the power grid stage of place-10 (no PDN-0195); sign-off ``ir`` on the closed layout
+     - the power grid stage of place-10 (no PDN-0195); sign-off ``ir`` of eco-5, 1.43% on VDD
+       (``runs/eco5_signoff.txt``)
    * - 29
      - ``runs/signoff.csv`` holds the core area of the old layout (38,900.1 um2), 3.1% below
        the new one, so sign-off's ``record`` check cannot pass on the new layout against it.
      - low
      - A whole ``signoff run --record`` of the closed layout writes the new figures.
-     - sign-off ``record`` on the closed layout
+     - eco-5's ``signoff run --record`` wrote the wider core's figures into ``runs/signoff.csv``
+       (core 40,121.8 um2); a later run's ``record`` check compares with them
 
 
 Findings from the sign-off of eco-4
@@ -433,4 +435,7 @@ reports of the same database, path by path (``runs/core_widening.rst``).
        would come first. Read that way, the flow's timing of eco-4 gave sign-off's figures
        (-1.66 ps on ``rst_n``, -2.35 ps on ``cmd_cpmv_l0[103]`` at FF, +18.31 ps at SS). The stages before routing
        still read the SDC before any parasitics; their pick is undone by the routed ones.
-     - eco-5 and its sign-off ``slack``
+     - eco-5: its sign-off ``slack`` passes (+25.3 ps setup at SS, +3.1 ps hold at FF, +13.5 ps
+       removal on ``rst_n``), and its flow read +25.3 ps and +9.3 ps at SS as sign-off did
+       (``runs/core_widening.rst``); the guard was seen to stop a session that reads the SDC
+       first

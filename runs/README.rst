@@ -334,6 +334,26 @@ explain the runs that changed the flow.
      - 197, 34, 1, 1, 0 in the ECO's route; sign-off drc PASS
      - 151,516 cells, 391 SLVT; 179,605 fill
      - core_widening.rst; eco4_signoff.txt
+   * - route-5
+     - b5b267a
+     - the flow from synthesis to the filled detailed route on a new machine, from an empty build folder; the detailed route at 14 threads
+     - +5.3 at global route
+     - 0.0
+     -
+     - 0
+     - 40,024 to 0 in seven iterations (router), as route-4; 0 antenna violations
+     - 145,940 cells after placement; 179,640 fill
+     - core_widening.rst
+   * - eco-5
+     - b5b267a
+     - route-5 with its Vt swaps and the routed ECO, every routed session reading the SPEF before the SDC; GDS; sign-off of affine_mc with --record: SIGNOFF PASS (28 checks); own checks pass
+     - +25.3
+     - 0.0
+     - +3.1 (FF), +9.3 (SS); +3.1 in shift at FF
+     - 0
+     - 479, 177, 0 in the ECO's route; sign-off drc PASS
+     - 21,164 (151,679 cells, 393 SLVT); 179,558 fill
+     - core_widening.rst; eco5_signoff.txt
 
 The picture ``route.png`` is the GDS of eco-3 (M3 to M7 of the top cell), drawn by
 ``scripts/gds_image.py``, and ``eco_kit.png`` that of kit-1. eco-2 swapped Vt only and had

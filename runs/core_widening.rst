@@ -274,3 +274,87 @@ The router gave the same violations at every iteration with 14 threads as with e
 peak the machine had 1.2 GB of memory free and the swap was not touched. route-4's 2 h 59 min
 was not measured alone on the machine, and its log is lost with the folder, so the cause of
 the difference in time is not known.
+
+eco-5: the routed ECO with the routed order
+===========================================
+
+eco-5 is ``make final`` and ``make gds`` on route-5's build folder, commit b5b267a, with every
+routed session opening its database by ``flow/routed.tcl`` (SPEF before SDC). It ran from
+14:50 to 15:32; the ECO's detailed route ran alone at 14 threads from 14:59 to 15:23. The eco-4
+column is route-4's Vt ECO and eco-4's routed ECO, both with the SDC read before the SPEF.
+
+==========================================  ====================  ====================
+Figure                                      eco-4                 eco-5
+==========================================  ====================  ====================
+routed, at SS: setup, hold                  +5.6 ps, -8.6 ps      +5.6 ps, -14.4 ps
+setup swaps to SLVT; setup at SS after      66; +26.9 ps          68; +26.9 ps
+routed, at FF, setup swaps applied: hold    -9.0 ps               -12.0 ps
+hold swaps to a slower Vt; hold at FF       108; -3.0 ps          324; -8.5 ps
+after
+paths below 3 ps of hold with no cell left  38                    60
+to slow
+FF, both Vt lists applied: hold             -1.3 ps               -8.5 ps
+hold buffers added at FF                    76 on 76 inputs (66   240 on 238 inputs (228
+                                            and 10)               and 12)
+nets split for slew at FF                   1                     1 (the same BUFx10 in
+                                                                  ``u_luma_interp``, 68
+                                                                  loads)
+FF after its edits: hold                    +3.0 ps               +3.0 ps
+SS before its edits: setup, hold            +26.9 ps, +0.4 ps     +26.9 ps, +11.6 ps
+hold buffers added at SS; slew splits       1; 0                  0; 0
+nets routed again                           157                   481, none for pin access
+router markers after the sweep and each     197, 34, 1, 1, 0      479, 177, 0
+repair step
+ECO route at 14 threads: elapsed, peak      72 min, 47.1 GB       24 min, 47.1 GB
+memory
+antenna check after the ECO route           0 violations          0 violations
+final database at SS (flow's extraction):   +26.2 ps, +5.1 ps     +25.3 ps, +9.3 ps
+setup, hold
+filler and decap cells                      179,605               179,558
+==========================================  ====================  ====================
+
+Read with sign-off's reference register, the routed design lacks more hold at FF than eco-4's
+flow saw (-12.0 against -9.0 ps), and the Vt ECO and the closure edits repair it with three
+times the hold swaps and buffers of eco-4. All 238 inputs that the edits buffered are ports:
+167 command inputs, 61 inputs of the AXI4-Lite port, one bit of ``mem_rdata``, the two resets
+and seven scan inputs (``eco_place_fast.log``).
+After the edits the worst hold at FF is +3.0 ps, and at SS +11.6 ps.
+
+eco-5: sign-off
+===============
+
+``signoff run signoff/affine_mc.toml --record -j 11`` on eco-5's final database, netlist and
+GDS (15:33 to 16:02), with the own checks beside it (``make -k own-checks SIGNOFF_JOBS=4``),
+gave SIGNOFF PASS: 28 checks pass, and frozen, antenna, rebuilt, levels, faults and record do
+not apply (``eco5_signoff.txt``). Every own check passed. The run wrote its figures into
+``signoff.csv``, which this commit keeps, so the ``record`` check of later runs compares with
+the wider core (design review, finding 29).
+
+==========================================  ====================  ====================
+Figure (sign-off)                           eco-4                 eco-5
+==========================================  ====================  ====================
+setup at SS, func                           +18.3 ps              +25.3 ps
+                                            (``mem_arvalid``)     (``u_cmd_if`` to
+                                                                  ``u_affine_mv``); the
+                                                                  worst output +39.2 ps
+                                                                  (``mem_arvalid``)
+hold at SS / TT / FF, func, ps              -2.47 / pass / -2.35  +9.3 / +10.2 / +3.1
+hold at SS / TT / FF, shift, ps             -2.21 / pass / -2.46  +11.6 / +9.5 / +3.1
+removal at FF                               -1.66 ps (``rst_n``)  +13.5 ps (``rst_n``)
+static IR drop, VDD                         1.43%                 1.43% (9.0 mV)
+power at SS under the workload              71.93 mW              71.95 mW
+clock pin slew at TT                        29.1 ps               29.1 ps
+registers on port paths, SS                 37.6 ps from the      37.0 ps from the mean
+                                            mean
+electrical: worst slew                      309 ps against 320    309 ps against 320
+rtl: registers proved                       20,272 of 20,355      20,272 of 20,355
+placed cells; SLVT (own check)              151,516; 391          151,679; 393 (0.26%)
+wire length; vias                                                 801,919 um; 1,589,150
+sign-off elapsed                            85 min                29 min
+==========================================  ====================  ====================
+
+The 20 ps setup reserve for the kit update holds with 5.3 ps to spare. The worst hold is +3.1
+ps at FF in both modes, on a read address of a chroma macro; the flow's edits aim at 5 ps on
+inputs only and leave paths between registers and macros as the Vt ECO left them. Both
+sign-offs ran with the own checks and the kit update's placement beside them; eco-4's took
+almost three times as long on the old machine, for a reason not known.
