@@ -204,6 +204,12 @@ clock-report-%: $(FLOW_DIR)/%.odb scripts/clock_report.tcl flow/routed.tcl
 	  || { tail -20 $(FLOW_DIR)/clock_$*_$$corner.log; exit 1; }; \
 	done
 
+# pictures of the final GDS of both levels, committed under runs/
+.PHONY: pictures
+pictures: $(FLOW_DIR)/final.gds build/flow_eco/final.gds scripts/gds_image.py
+	$(PYTHON_EXE) scripts/gds_image.py $(FLOW_DIR)/final.gds runs/route.png
+	$(PYTHON_EXE) scripts/gds_image.py build/flow_eco/final.gds runs/eco_kit.png
+
 # checks
 check-floorplan: $(FLOW_DIR)/global_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan.log

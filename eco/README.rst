@@ -173,9 +173,15 @@ The ECO
    other cell locked, and the changed nets lose their wires.
 2. A routing session of its own routes those nets: one sweep for the nets without wires, then
    the router's repair iterations.
-3. Vt swaps for setup at SS and for hold at FF, timed with the kit update's layer RC and
-   extraction rules (``flow/eco.tcl``).
-4. The final stage writes the database, netlist, SPEF (kit rules) and GDS.
+3. Vt swaps for setup at SS, timed with the kit update's layer RC and extraction rules
+   (``flow/eco.tcl``).
+4. The slew guard at SS under the same RC (``eco/kit_slew.tcl``): the driver of every input
+   pin whose edge lies above 304 ps, 5% below the limit of 320 ps, takes SLVT, and the stage
+   stops if a pin stays above the limit. kit-2, on the wider core, had six loads of one net at
+   320.7 ps in sign-off's ``electrical`` check, since the update's capacitance raised its edge
+   from 309 ps.
+5. Vt swaps for hold at FF, after the other two lists.
+6. The final stage writes the database, netlist, SPEF (kit rules) and GDS.
 
 Run kit-1, on commit 8e8591b from eco-3's final database:
 

@@ -66,12 +66,18 @@ $(ECO_DIR)/kit_setup.swaps: $(ECO_DIR)/kit_route.odb
 	CORNERS=slow FLOW_DIR=$(ECO_DIR) $(KIT_ENV) ECO_DATABASE=$< ECO_EARLIER="" ECO_TARGET=kit_setup.swaps \
 	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/kit_setup.log
 
-$(ECO_DIR)/kit_hold.swaps: $(ECO_DIR)/kit_route.odb $(ECO_DIR)/kit_setup.swaps
-	CORNERS=fast FLOW_DIR=$(ECO_DIR) $(KIT_ENV) ECO_DATABASE=$< ECO_EARLIER=kit_setup.swaps ECO_TARGET=kit_hold.swaps \
-	  $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/kit_hold.log
+# drivers of edges near the slew limit under the new RC take SLVT (eco/kit_slew.tcl)
+$(ECO_DIR)/kit_slew.swaps: $(ECO_DIR)/kit_route.odb $(ECO_DIR)/kit_setup.swaps eco/kit_slew.tcl
+	CORNERS=slow FLOW_DIR=$(ECO_DIR) $(KIT_ENV) ECO_DATABASE=$< ECO_EARLIER=kit_setup.swaps ECO_TARGET=kit_slew.swaps \
+	  $(OPENROAD) eco/kit_slew.tcl 2>&1 | tee $(ECO_DIR)/kit_slew.log
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/kit_route.odb $(ECO_DIR)/kit_setup.swaps $(ECO_DIR)/kit_hold.swaps
-	CORNERS=slow FLOW_DIR=$(ECO_DIR) $(KIT_ENV) FINAL_SOURCE=kit_route.odb FINAL_SWAPS="kit_setup.swaps kit_hold.swaps" \
+$(ECO_DIR)/kit_hold.swaps: $(ECO_DIR)/kit_route.odb $(ECO_DIR)/kit_setup.swaps $(ECO_DIR)/kit_slew.swaps
+	CORNERS=fast FLOW_DIR=$(ECO_DIR) $(KIT_ENV) ECO_DATABASE=$< ECO_EARLIER="kit_setup.swaps kit_slew.swaps" \
+	  ECO_TARGET=kit_hold.swaps $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/kit_hold.log
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/kit_route.odb $(ECO_DIR)/kit_setup.swaps $(ECO_DIR)/kit_slew.swaps $(ECO_DIR)/kit_hold.swaps
+	CORNERS=slow FLOW_DIR=$(ECO_DIR) $(KIT_ENV) FINAL_SOURCE=kit_route.odb \
+	  FINAL_SWAPS="kit_setup.swaps kit_slew.swaps kit_hold.swaps" \
 	  $(OPENROAD) flow/final.tcl 2>&1 | tee $(ECO_DIR)/final.log
 
 $(ECO_DIR)/final.v $(ECO_DIR)/final.def $(ECO_DIR)/final.spef: $(ECO_DIR)/final.odb

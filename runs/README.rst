@@ -335,7 +335,7 @@ explain the runs that changed the flow.
      - 151,516 cells, 391 SLVT; 179,605 fill
      - core_widening.rst; eco4_signoff.txt
    * - route-5
-     - b5b267a
+     - b5b267a; detailed route 0b0e526
      - the flow from synthesis to the filled detailed route on a new machine, from an empty build folder; the detailed route at 14 threads
      - +5.3 at global route
      - 0.0
@@ -345,7 +345,7 @@ explain the runs that changed the flow.
      - 145,940 cells after placement; 179,640 fill
      - core_widening.rst
    * - eco-5
-     - b5b267a
+     - 0b0e526
      - route-5 with its Vt swaps and the routed ECO, every routed session reading the SPEF before the SDC; GDS; sign-off of affine_mc with --record: SIGNOFF PASS (28 checks); own checks pass
      - +25.3
      - 0.0

@@ -247,7 +247,8 @@ route-5: the same build on a new machine
 
 eco-4's build folder did not survive the machine, so route-5 is ``make route`` on commit
 b5b267a (the stages up to the detailed route as in 25d038d) from an empty build folder,
-started at 13:12. Synthesis, placement, the clock tree with its hold stages and the global
+started at 13:12; the detailed route ran with the Makefile of commit 0b0e526, written before
+the route started and committed after it. Synthesis, placement, the clock tree with its hold stages and the global
 route ran with eight threads and repeated route-4 exactly: 145,940 cells after placement,
 5,767 and 35 hold buffers after the tree, +7.2 ps at SS after the tree's setup stage, -34.4 ps
 over 138 endpoints before the global route's repair, 86 cells resized, +5.3 ps after it, and
@@ -278,7 +279,7 @@ the difference in time is not known.
 eco-5: the routed ECO with the routed order
 ===========================================
 
-eco-5 is ``make final`` and ``make gds`` on route-5's build folder, commit b5b267a, with every
+eco-5 is ``make final`` and ``make gds`` on route-5's build folder, commit 0b0e526, with every
 routed session opening its database by ``flow/routed.tcl`` (SPEF before SDC). It ran from
 14:50 to 15:32; the ECO's detailed route ran alone at 14 threads from 14:59 to 15:23. The eco-4
 column is route-4's Vt ECO and eco-4's routed ECO, both with the SDC read before the SPEF.
@@ -358,3 +359,47 @@ ps at FF in both modes, on a read address of a chroma macro; the flow's edits ai
 inputs only and leave paths between registers and macros as the Vt ECO left them. Both
 sign-offs ran with the own checks and the kit update's placement beside them; eco-4's took
 almost three times as long on the old machine, for a reason not known.
+
+kit-2: the kit update on eco-5
+==============================
+
+kit-2 is ``make eco-kit-gds`` on eco-5's final database (flow files of commit 0b0e526): the
+edits and their placement ran beside eco-5's sign-off (15:34 to 15:38), the ECO's detailed
+route alone at 14 threads from 16:15 to 16:41, and the Vt swaps, final database and GDS until
+16:48.
+
+==========================================  ====================  ====================
+Figure                                      kit-1 (on eco-3)      kit-2 (on eco-5)
+==========================================  ====================  ====================
+banned cells replaced                       126 AOI221x1          126 AOI221x1 (125 LVT,
+                                                                  one SLVT)
+nets routed again                           784                   779
+router markers after the sweep and each     904, 251, 3, 0        1,117, 319, 0
+repair step
+ECO route: elapsed, peak memory             about 30 min, 46.8    26 min, 47.4 GB
+                                            GB
+setup at SS under the kit RC, before and    +7.0 ps; 94; +25.1    +4.2 ps; 56; +26.0 ps
+after the swaps to SLVT                     ps
+hold at FF under the kit RC; hold swaps     +4.1 ps; 0            +4.5 ps; 0
+final database at SS: setup, hold           +25.1 ps, +8.3 ps     +26.0 ps, +10.8 ps
+==========================================  ====================  ====================
+
+``make signoff-eco SIGNOFF_FLAGS=--record SIGNOFF_JOBS=11`` on kit-2 (started 16:49) failed
+``electrical`` at SS in both modes (``kit2_signoff.txt``)::
+
+    fail slew/func/SS: 6 pins over; worst u_bipred_avg.cell_7323/B 0.3207 ns (at most 0.32), ...
+
+The six pins are loads of one net, driven by a BUFx5 (LVT) repair buffer with 70 loads in
+``u_bipred_avg``. In eco-5's sign-off the same pin had 309.4 ps; the update's capacitance
+raised it by 3.8%. The ECO had no step that looked at slew under the new RC. The run was stopped
+at 17:06 with 17 checks passed (slack, frozen, lvs and mutants among them) and the rest not
+run; no record was written.
+
+Fix: a slew guard in the kit update (``eco/kit_slew.tcl``, ``eco/README.rst``), after the setup
+swaps and before the hold swaps, at SS under the kit RC. The driver of every input pin above
+304 ps (5% under the limit) takes SLVT; the stage stops if a pin stays above 320 ps. With the
+limit lowered to 300 ps in a copy of the script, the stage stopped on
+``u_bipred_avg.cell_7323/B`` and wrote no list, exit status 1. On kit-2's routed database it
+found 28 pins above 304 ps, all on that net, swapped its driver ``place18784`` to
+``BUFx5_ASAP7_75t_SL``, and left the worst pin at 309.8 ps; 20 pins of the net stay between
+the guard and the limit, since their driver has no faster Vt.
