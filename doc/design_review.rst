@@ -404,11 +404,12 @@ assumed the old margin.
        (core 40,121.8 um2); a later run's ``record`` check compares with them
 
 
-Findings from the sign-off of eco-4
-===================================
+Findings from the sign-offs of eco-4 and kit-2
+==============================================
 
-These come from comparing the flow's own timing of eco-4's final database with sign-off's
-reports of the same database, path by path (``runs/core_widening.rst``).
+Finding 30 comes from comparing the flow's own timing of eco-4's final database with
+sign-off's reports of the same database, path by path, and finding 31 from the sign-off of the
+kit update on eco-5 (``runs/core_widening.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -439,3 +440,15 @@ reports of the same database, path by path (``runs/core_widening.rst``).
        removal on ``rst_n``), and its flow read +25.3 ps and +9.3 ps at SS as sign-off did
        (``runs/core_widening.rst``); the guard was seen to stop a session that reads the SDC
        first
+   * - 31
+     - The kit update repaired setup and hold under the new wire capacitance but never looked
+       at slew. On eco-5 one BUFx5 repair buffer in ``u_bipred_avg`` drives 70 loads at 309 ps
+       at SS; under the update's capacitance six of them reached 320.7 ps against the limit of
+       320 ps, and sign-off's ``electrical`` check failed on kit-2.
+     - medium
+     - Fixed in the kit update: a slew guard at SS under the new RC (``eco/kit_slew.tcl``)
+       gives the driver of every input pin above 304 ps SLVT, and stops if a pin stays above
+       320 ps.
+     - kit-3: sign-off ``electrical`` passes, worst slew 309.8 ps at SS
+       (``runs/kit3_signoff.txt``); the guard stopped on the same database with its limit
+       lowered to 300 ps

@@ -354,11 +354,33 @@ explain the runs that changed the flow.
      - 479, 177, 0 in the ECO's route; sign-off drc PASS
      - 21,164 (151,679 cells, 393 SLVT); 179,558 fill
      - core_widening.rst; eco5_signoff.txt
+   * - kit-2
+     - 0b0e526
+     - the kit update on eco-5's final database; GDS; make signoff-eco --record: electrical fails (six loads of one net at 320.7 ps against 320 at SS), stopped after 17 checks had passed; no record written
+     - +26.0 (flow)
+     - 0.0
+     - +4.5 at FF (flow)
+     - 0
+     - 1,117, 319, 0 in the ECO's route
+     -
+     - core_widening.rst; kit2_signoff.txt
+   * - kit-3
+     - 8b07fd9
+     - kit-2 with the slew guard (one driver to SLVT); GDS; make signoff-eco --record: SIGNOFF PASS (29 checks) for affine_mc_eco; own checks pass
+     - +26.0
+     - 0.0
+     - +4.5 (FF), +10.8 (SS); +4.5 in shift at FF
+     - 0
+     - kit-2's route; sign-off drc PASS
+     - 21,166 (151,805 cells, 451 SLVT)
+     - core_widening.rst; kit3_signoff.txt
 
-The picture ``route.png`` is the GDS of eco-3 (M3 to M7 of the top cell), drawn by
-``scripts/gds_image.py``, and ``eco_kit.png`` that of kit-1. eco-2 swapped Vt only and had
-route-3's wires. ``signoff.csv`` is generated: ``signoff run --record`` wrote it in the whole
-sign-off of eco-3, and later runs' ``record`` check holds their main figures to it within 2%.
+The picture ``route.png`` is the GDS of eco-5 (M3 to M7 of the top cell) and ``eco_kit.png``
+that of kit-3, both drawn by ``scripts/gds_image.py`` (``make pictures``); release 1.0's
+pictures of eco-3 and kit-1 are in the history of those files. eco-2 swapped Vt only and had
+route-3's wires. ``signoff.csv`` is generated: ``signoff run --record`` wrote its rows in the sign-off of eco-5
+(``affine_mc``) and of kit-3 (``affine_mc_eco``), and later runs' ``record`` check holds their
+main figures to it within 2%.
 The picture ``place.png`` is the placement of place-4, drawn by ``scripts/layout_image.py``
 from the object list that the placement stage writes. Each unit has its own colour, the macros
 are dark grey and the soft blockages over the pin channels are hatched red.

@@ -403,3 +403,39 @@ limit lowered to 300 ps in a copy of the script, the stage stopped on
 found 28 pins above 304 ps, all on that net, swapped its driver ``place18784`` to
 ``BUFx5_ASAP7_75t_SL``, and left the worst pin at 309.8 ps; 20 pins of the net stay between
 the guard and the limit, since their driver has no faster Vt.
+
+kit-3: the kit update with the slew guard, and its sign-off
+===========================================================
+
+kit-3 continues kit-2's build folder with the slew guard (commit 8b07fd9): the guard, the hold
+swaps, the final database and the GDS (17:07 to 17:14), then ``make signoff-eco
+SIGNOFF_FLAGS=--record SIGNOFF_JOBS=11`` (17:16 to 18:08). The edits and the ECO's route are
+kit-2's, since their inputs did not change. Sign-off gave SIGNOFF PASS: 29 checks pass, and
+antenna, rebuilt, levels, faults and record do not apply; all seven own checks pass
+(``kit3_signoff.txt``). The run wrote the ECO's figures into ``signoff.csv``.
+
+==========================================  ====================  ====================
+Figure (sign-off)                           kit-1 (on eco-3)      kit-3 (on eco-5)
+==========================================  ====================  ====================
+setup at SS, func                           +24.8 ps              +26.0 ps
+hold at SS / TT / FF, func, ps              +17.6 / +8.9 / +3.1   +10.8 / +11.2 / +4.5
+hold at SS / TT / FF, shift, ps             +19.3 / +9.0 / +3.1   +14.1 / +11.6 / +4.5
+electrical: worst slew at SS                294 ps                310 ps (``u_bipred_avg
+                                                                  .cell_7323/B``)
+clock pin slew at TT; port skew at SS       31.5 ps; 41.8 ps      30.2 ps; 38.9 ps
+static IR drop, VDD / VSS                   2.28% / 2.22%         1.43% / 1.42%
+power at SS under the workload              72.1 mW               72.30 mW
+wire capacitance at SS                                            142.4 pF (eco-5: 131.5)
+rtl: registers proved                       20,275 of 20,355      20,270 of 20,355
+frozen: ports, pins, pin order, outline     0 changes             0 changes
+cells added / resized / moved               126 / 217 / 126       126 / 182 / 126
+nets routed again (frozen check)            1,462                 1,509
+SLVT share (own check)                      545 of 152,263        451 of 151,805 (0.30%)
+banned cells (own check)                    0 of 152,272          0 of 151,814 instances
+idle power ratio (own check)                4.7%                  4.7% (2.877 over 61.197
+                                                                  mW)
+==========================================  ====================  ====================
+
+The 182 resized cells are the 126 AOI221 that became NOR2, 55 of kit-2's 56 setup swaps and
+the slew guard's buffer; the other setup swap went to a new AO22 cell, which counts as added. The slew guard left the worst edge at 309.8 ps in the flow's extraction, and
+sign-off read 309.8 ps too.

@@ -27,15 +27,15 @@ affine_mc_eco,bench_idle_start_ns,8423.9
 affine_mc_eco,bench_miss_subblock_cycles,7.375
 affine_mc_eco,bench_miss_wide_unit_subblock_cycles,7.156
 affine_mc_eco,bench_subblock_cycles,5
-affine_mc_eco,cell_area_um2,21209
-affine_mc_eco,core_area_um2,38900.1
+affine_mc_eco,cell_area_um2,21165.7
+affine_mc_eco,core_area_um2,40121.8
 affine_mc_eco,die_area_um2,40669.8
 affine_mc_eco,excepted_endpoints,0
 affine_mc_eco,exceptions,4
-affine_mc_eco,hold_slack_ns,0.003098
+affine_mc_eco,hold_slack_ns,0.004536
 affine_mc_eco,period_ns,1
-affine_mc_eco,power_mw,72.1336
-affine_mc_eco,setup_slack_ns,0.024833
-affine_mc_eco,synth_cells,152137
+affine_mc_eco,power_mw,72.3002
+affine_mc_eco,setup_slack_ns,0.02598
+affine_mc_eco,synth_cells,151679
 affine_mc_eco,timed_endpoints,82850
-affine_mc_eco,wire_length_um,798227
+affine_mc_eco,wire_length_um,802083

@@ -10,32 +10,22 @@ level on ASAP7 at 1.0 GHz with nine `fakeregfile_128x64` macros.
 
 ![Routed design](runs/route.png)
 
-The picture is the GDS of eco-3, the signed-off frozen design (`runs/README.rst`), drawn by
-`scripts/gds_image.py`: wires and straps on M3 to M7 of the top cell, with M2 and the M8/M9
-mesh left out. The macro row lies along the north edge. `runs/eco_kit.png` is the same view of
-the kit-update ECO.
+The picture is the GDS of eco-5, the signed-off frozen design on the wider core
+(`runs/README.rst`), drawn by `scripts/gds_image.py` (`make pictures`): wires and straps on M3
+to M7 of the top cell, with M2 and the M8/M9 mesh left out. The macro row lies along the north
+edge. `runs/eco_kit.png` is the same view of the kit-update ECO kit-3.
 
 ## Targets and results
 
-The table gives the figures of release 1.0, whose layouts have the narrower core. Since commit
-7537ed4 the flow widens the core inside the same die, so that the cells start at 53% (Status),
-and the design is being closed again on that floorplan. Its layout is not signed off yet, and
-only the starting utilization in the table comes from it.
+The table gives the figures of the frozen design eco-5 and of its kit-update ECO kit-3, both on
+the wider core, built from an empty build folder (RTL of commit 0f87251): eco-5 on commits
+b5b267a to 0b0e526 and kit-3 on commit 8b07fd9. `signoff run signoff/affine_mc.toml --record`
+gave SIGNOFF PASS for eco-5 (`runs/eco5_signoff.txt`), and `make signoff-eco
+SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for kit-3 (`runs/kit3_signoff.txt`); the own checks
+of both levels pass. Release 1.0's figures,
+on the narrower core, are in section Release 1.0 and `runs/README.rst`.
 
-The frozen design's figures come from the whole `make signoff` of eco-3 (commit a67227b, RTL of
-commit 0f87251): `signoff run --record` (SIGNOFF PASS) and the own checks. The kit-update ECO's
-figures come from `make signoff-eco` of kit-1, run beside it on the same commit; its only
-failing check was `record`, for want of a row, and a whole `signoff run --record` of
-`affine_mc_eco` on commit 3d6ac5f then gave SIGNOFF PASS. Both were built stage by stage. A
-rebuild of both levels from a clean checkout of commit 993157f (clean-1 and clean-2,
-`runs/clean_rebuild.rst`) gave the same figures wherever they were compared: setup and hold at
-every corner and mode, clock slew, power, the ECO's changed instances and banned count, the
-SLVT share, the chains, the reset check and the idle ratios; sign-off's `record` check found
-its 22 main figures of each level within 2% of `runs/signoff.csv`. The release runs of both
-configurations on that rebuild (section Release 1.0) gave the same sign-off figures again; a
-first release run of `affine_mc_eco` failed its `rtl` check once, and a second passed.
-
-| Target (specification) | Limit | Frozen design (eco-3) | Kit-update ECO (kit-1) | Status |
+| Target (specification) | Limit | Frozen design (eco-5) | Kit-update ECO (kit-3) | Status |
 |---|---|---|---|---|
 | Throughput on hits, all-hit uni and bi workload | at most 6.0 cycles per subblock-direction | 5.0 | same RTL | met |
 | Uni hit latency, command to first beat | at most 28 cycles | 26 | same RTL | met |
@@ -43,25 +33,25 @@ first release run of `affine_mc_eco` failed its `rtl` check once, and a second p
 | Every beat against the reference model | all runs | 12 runs, 0 mismatches | same RTL | met |
 | Line and branch coverage | at least 90% | 100% of lines, 99.885% of branches | same RTL | met, checked in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | same RTL | met; three survivors, see below |
-| Synthesized cells | sign-off ceiling 153,000 (estimate 51,000) | 148,370 (133,530 without buffers and ties) | 152,137 in the frozen layout netlist, which stands for synthesis (134,068 without buffers and ties) | met; 2.9 times the estimate |
-| Outline | die at most 40,670 um2, 1.6:1 | die 253.584 x 160.380 um (40,670 um2), core 1.597:1 | kept: 40,670 um2 | met |
-| Starting utilization | 53% | 54.85% of the frozen core | | open in the signed-off layouts; met by the flow since the core was widened: 53.18% in place-10, whose layout is not yet signed off |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | no failing endpoint | +27.0 ps (func), +7,061 ps (shift) | +24.8 ps (func), +7,043 ps (shift) | met |
-| Hold at every corner | no failing endpoint | +14.7 / +6.2 / +1.25 ps at SS / TT / FF (func); +16.4 / +6.3 / +1.18 ps (shift) | +17.6 / +8.9 / +3.1 ps (func); +19.3 / +9.0 / +3.1 ps (shift) | met |
-| Setup reserve for the kit update | at least 20 ps at SS | +27.0 ps | used: +24.8 ps left | met |
-| Registers on port paths | within 50 ps of the mean clock arrival | 39.4 ps at SS | 41.8 ps at SS | met |
-| Clock pin slew | at most 60 ps at TT | 30.3 ps | 31.5 ps | met |
-| SLVT share | at most 25% of cells | 450 of 152,137 cells (0.30%) | 545 of 152,263 cells (0.36%) | met |
-| Electrical (slew, capacitance) | Liberty and SDC limits | 0 pins over; worst slew 283 ps against 320 | 0 pins over; worst slew 294 ps | met |
+| Synthesized cells | sign-off ceiling 153,000 (estimate 51,000) | 148,370 (133,526 without buffers and ties) | 151,679 in the frozen layout netlist, which stands for synthesis (134,093 without buffers and ties) | met; 2.9 times the estimate |
+| Outline | die at most 40,670 um2, 1.6:1 | die 253.584 x 160.380 um (40,670 um2), core 252.720 x 158.760 um (1.592:1) | kept | met |
+| Starting utilization | 53% | 53.18% of the core | same floorplan | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | no failing endpoint | +25.3 ps (func), +5,443 ps (shift) | +26.0 ps (func), +5,431 ps (shift) | met |
+| Hold at every corner | no failing endpoint | +9.3 / +10.2 / +3.1 ps at SS / TT / FF (func); +11.6 / +9.5 / +3.1 ps (shift) | +10.8 / +11.2 / +4.5 ps (func); +14.1 / +11.6 / +4.5 ps (shift) | met |
+| Setup reserve for the kit update | at least 20 ps at SS | +25.3 ps | used: +26.0 ps left after 56 setup swaps | met |
+| Registers on port paths | within 50 ps of the mean clock arrival | 37.0 ps at SS | 38.9 ps at SS | met |
+| Clock pin slew | at most 60 ps at TT | 29.1 ps | 30.2 ps | met |
+| SLVT share | at most 25% of cells | 393 of 151,679 cells (0.26%) | 451 of 151,805 cells (0.30%) | met |
+| Electrical (slew, capacitance) | Liberty and SDC limits | 0 pins over; worst slew 309 ps against 320 | 0 pins over; worst slew 310 ps against 320 | met |
 | Routing | no overflow, no router marker | 0 opens, 0 violations, 0 shorts | 0 opens, 0 violations, 0 shorts | met |
 | Scan shift through 16 chains | every chain shifts | 16 chains of 1,264 to 1,265 flops, all 20,233 scan flops | 16 chains, all 20,233 scan flops | met |
 | Four-state reset | no control output unknown after reset | 10 of 10 known | 10 of 10 known | met |
-| Static IR drop | at most 2.5% per rail | 2.28% (VDD), 2.22% (VSS) | 2.28% (VDD), 2.22% (VSS) | met |
-| Power at SS under the workload | sign-off | 71.8 mW | 72.1 mW | met |
-| Idle power | at most 15% of cell power under the workload, at SS | 4.8% (2.885 mW idle over 60.479 mW busy, standard cells) | 4.7% (2.895 mW over 60.957 mW) | met |
+| Static IR drop | at most 2.5% per rail | 1.43% (VDD), 1.42% (VSS) | 1.43% (VDD), 1.42% (VSS) | met |
+| Power at SS under the workload | sign-off | 71.95 mW | 72.30 mW | met |
+| Idle power | at most 15% of cell power under the workload, at SS | 4.7% (2.870 mW idle over 60.715 mW busy, standard cells) | 4.7% (2.877 mW over 61.197 mW) | met |
 | LVS, DRC, equivalence, crossings, grid, macros, placement, gate-level simulation, SDC | sign-off | PASS (gatesim 24 of 24) | PASS (gatesim 24 of 24) | met |
-| Final netlist against the RTL | sign-off `rtl` | PASS, no register listed as retimed; 20,277 of 20,355 registers proved, the rest on random runs | PASS; 20,275 of 20,355 registers proved | met |
-| Banned cells (kit update) | none | 126 AOI221x1 (the ECO's input) | 0 of 152,272 instances | met in the ECO |
+| Final netlist against the RTL | sign-off `rtl` | PASS; 20,272 of 20,355 registers proved, the rest on random runs | PASS; 20,270 of 20,355 registers proved | met |
+| Banned cells (kit update) | none | 126 AOI221x1 (the ECO's input) | 0 of 151,814 instances | met in the ECO |
 | Ports, pins, pin order, outline kept by the ECO | sign-off `[frozen]` | | 0 changes to ports, pins, pin order and outline | met |
 
 ## Status
@@ -72,63 +62,54 @@ self-checking top-level bench (twelve runs, written from the specification indep
 the RTL) matches every output beat with the reference model. The Murphi models of the tile
 protocol pass, and eleven deliberately broken variants each fail (`make model`, outside CI).
 
-Closed, for release 1.0 (commit 993157f):
+Closed on the wider core (commits b5b267a to 8b07fd9, runs route-5, eco-5, kit-2 and kit-3 in
+`runs/README.rst`, records in `runs/core_widening.rst`):
 
-- The frozen design `affine_mc` is signed off: eco-3 gives SIGNOFF PASS (28 checks pass, the
-  rest not applicable) and passes the own checks. eco-3 is route-3 with eco-2's Vt swaps and a
-  routed ECO (`runs/eco_routed.rst`): 55 hold buffers on inputs that were short of hold at FF
-  or SS (among them the six `scan_in` ports that eco-2 missed by up to 13.6 ps), a twin of the
-  BUFx10 that drove 97 loads in `u_prof`, and a buffer on a scan connection over the slew
-  limit at SS. The routed ECO edits at FF and then at SS, one corner a session, and routes the
-  113 changed nets with one sweep for the nets without wires and the router's repair
-  iterations (31 minutes, 46.9 GB at 14 threads).
-- The kit update is taken by ECO (kit-1, `eco/README.rst`) on eco-3's database: 126 AOI221x1
-  became an AO22 and a NOR2 each, 784 nets were routed again, and 94 cells moved to SLVT under
-  the new capacitance. `affine_mc_eco` gives SIGNOFF PASS (29 checks pass, the rest not
-  applicable; `signoff run --record` on commit 3d6ac5f) and passes the own checks, with no
-  banned cell left. The frozen check finds no change to ports, pins, pin order or outline, and
-  counts 126 cells added, 217 resized, 126 moved and 1,462 nets routed again. The ECO's
-  hand-off views are built (`make eco-views`).
-- Both levels rebuild from a clean checkout of commit 993157f and sign off there
-  (`runs/clean_rebuild.rst`): clean-1 gives SIGNOFF PASS for `affine_mc`
-  (`runs/clean1_signoff.txt`) and clean-2 SIGNOFF PASS for `affine_mc_eco`
-  (`runs/clean2_signoff.txt`), each with every own check passing and with eco-3's and kit-1's
-  figures; the stages repeat exactly at their pinned thread counts.
+- The frozen design `affine_mc` is signed off: eco-5 gives SIGNOFF PASS (28 checks pass, the
+  rest not applicable) and passes the own checks (floorplan and scan targets, SLVT share,
+  scan shift through all 16 chains, four-state reset, idle power ratio). The core is widened
+  inside the frozen die, to 53.18% at the start, and `signoff/pending` is empty. Every routed
+  session of the flow reads the SPEF before the constraints, so the port budgets count from
+  the register that sign-off picks (design review, finding 30); the flow's last timing of
+  eco-5 equals sign-off's (+25.3 ps setup and +9.3 ps hold at SS). The routed ECO adds 240
+  hold buffers on input ports and routes the 481 changed nets in 24 minutes.
+- The kit update is taken by ECO on eco-5's database (kit-3, commit 8b07fd9,
+  `eco/README.rst`): 126 AOI221x1 became an AO22 and a NOR2 each, 779 nets were routed again (26 minutes at 14 threads), 56 cells moved to
+  SLVT for setup under the new capacitance, and the new slew guard moved one buffer to SLVT.
+  `affine_mc_eco` gives SIGNOFF PASS (29 checks pass, the rest not applicable; `make
+  signoff-eco SIGNOFF_FLAGS=--record`, `runs/kit3_signoff.txt`) and passes the own checks,
+  with no banned cell left. The frozen check finds no change to ports, pins, pin order or
+  outline, and counts 126 cells added, 182 resized, 126 moved and 1,509 nets routed again.
+  kit-2, the same ECO without the slew guard, failed sign-off's `electrical` check: six loads
+  of one buffer's net at 320.7 ps against 320 (`runs/core_widening.rst`).
+- route-5 rebuilt the flow from synthesis on a new machine and repeated route-4 exactly
+  through the global route; the detailed route, now pinned at 14 threads, gave route-4's
+  router violations at every iteration in 38 minutes.
 
 Open and weak points:
 
-- The layout of the current floorplan (wider core, since commit 7537ed4) is not closed.
-  route-4 is routed and filled with no router violation, and its Vt swaps are listed (+26.9 ps
-  at SS after them, `runs/core_widening.rst`); the routed ECO, the sign-off of both levels and
-  their own checks are still to run on it.
-- The `rtl` check of sign-off failed once on the ECO's database (release-2, section Release
-  1.0) and passed in three other runs on the same database and configuration; the cause of
-  that one failure is not known.
-
-- Starting utilization: the signed-off layouts of release 1.0 start at 54.85% of their core
-  against 53%, because the queues of 48 and 12 that meet the miss-streaming goal grew the
-  cells after the outline was frozen. The flow now keeps the frozen die and widens the core
-  into the die's margin (0.432 um to the west and east edges, 0.81 um to the north and south
-  ones; specification, Outline), which gives 53.18%, and the row is gone from
-  `signoff/pending`. The chroma macros keep their place in the strap pattern and an M8 strap
-  pair runs over the macro row, for the static drop (design review, finding 28). The whole
-  design is being closed again on that floorplan (place-10 and later runs in
-  `runs/README.rst`); until it signs off, the signed-off design is release 1.0's.
-- The last misses were mended on the routed database, not at their causes: the flow repairs
-  hold after the tree at FF alone, and its last design-rule repair comes before the global
-  route's setup repair. A full rerun of the flow reproduces route-3 and then relies on the
-  routed ECO. Hold at FF is thin (+1.2 ps).
-- `make signoff` of both levels takes about ten hours on this machine kind (the detailed route
-  alone 3 h 14 min), longer than a working session here. The rebuild from a clean checkout
-  therefore ran in two parts on one build folder (`runs/clean_rebuild.rst`): clean-1's `make
-  signoff` built and signed off the frozen design and was stopped with its session during the
-  frozen level's own checks, which were then run beside it on the same database; clean-2's
-  `make signoff-eco` then built and signed off the ECO level with its own checks. No single,
-  uninterrupted `make signoff` of both levels has been run.
-- Hold repair after the tree inserted 6,441 buffers; 4,554 serve scan inputs, because the
-  chain order inside a tree is fixed before the tree and follows place, not leaf.
-- Detailed routing of the whole design takes 1 h 40 min and 45 GB; the routed ECO needs about
-  47 GB at 14 threads, the whole machine.
+- The whole chain ran stage by stage in one build folder of the main checkout (`make route`,
+  `make final`, `make gds`, `signoff run --record` with the own checks beside it, `make
+  eco-kit-gds`, `make signoff-eco`), not as one `make signoff` from a clean clone. On this
+  machine the stages from an empty folder to the frozen design's sign-off took about 2 h 50 min
+  and the kit update to GDS about 40 minutes of its own (the placement ran beside the frozen
+  sign-off), with its sign-off and own checks about 55 minutes more. The kit update's hand-off
+  views (`make eco-views`) and the frozen design's (`make views`) have not been rebuilt on the
+  wider core.
+- The release bars (`signoff run --release`) have not been run on eco-5 or kit-3; release
+  1.0's runs stand for the narrower core only.
+- Hold at FF is thin: +3.1 ps in both modes, on a read address of a chroma macro. The
+  closure edits aim at 5 ps on input ports only.
+- The `rtl` check of sign-off failed once on release 1.0's ECO database (release-2, section
+  Release 1.0) and passed in every other run on that database and on eco-5; the cause of that
+  one failure is not known.
+- The stages before routing still read the constraints before any parasitics; the routed
+  sessions choose the port reference again.
+- The detailed route and the routed ECO each need about 47 GB at 14 threads, the whole
+  machine; the swap was not touched, with about 1 GB of memory left at the peak.
+- Hold repair after the tree inserted 5,767 buffers in the functional mode (route-5). On the
+  narrower core 4,554 of 6,441 served scan inputs, because the chain order inside a tree is
+  fixed before the tree and follows place, not leaf; route-5's share was not counted.
 - Three mutants survive: two change nothing at the ports (a decode of an unreachable window
   offset in `luma_align`, and `csr.ack` without its core reset). The third, in the stage-free
   term of `luma_interp`, acts only when the interpolator's output row is held with its vertical
@@ -158,9 +139,9 @@ runs of `signoff run --release` against those databases, each into its own folde
 | release-2 (commit 8b62a78) | `signoff run signoff/affine_mc_eco.toml --release -j 4 --out build/signoff/release-affine_mc_eco` | SIGNOFF FAIL: 29 checks pass, `rtl` fails (`runs/release_affine_mc_eco_1.txt`) |
 | release-3 (commit 55715e3) | the same command with `-j 14`, alone on the machine | SIGNOFF PASS: 30 checks pass, lock among them; antenna, rebuilt, levels and faults not applicable (`runs/release_affine_mc_eco.txt`) |
 
-Both configurations pass the release bars (release-1 and release-3), with the figures of the
-target table: setup +27.0 ps and +24.8 ps at SS, hold at FF +1.25 ps and +3.1 ps, power 71.8 mW
-and 72.1 mW.
+Both configurations pass the release bars (release-1 and release-3), with the figures of eco-3
+and kit-1 on the narrower core: setup +27.0 ps and +24.8 ps at SS, hold at FF +1.25 ps and
++3.1 ps, power 71.8 mW and 72.1 mW.
 
 release-2 ran beside clean-2's sign-off and release-1. Its `rtl` check read the RTL a second
 time, optimised, found 98 registers of `luma_interp` (the filters' `fraction` bits) without a
@@ -178,8 +159,8 @@ ratio, and for the ECO the banned cells and the changed instances), run in clean
 Open: the starting utilization of release 1.0's layouts, 54.85% against 53%, which the own
 floorplan check listed in `signoff/pending` under the project's own key
 `floorplan_utilization` and which sign-off does not judge; the weak points listed under
-Status. Later commits widen the core to meet 53% (Status), which needs the layout closed
-again, so release 1.0 keeps its figures.
+Status. Later commits widen the core to meet 53%, and eco-5 and kit-3 close both levels on it
+(Status); release 1.0 keeps its own figures.
 
 ## RTL freeze
 
