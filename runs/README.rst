@@ -374,6 +374,26 @@ explain the runs that changed the flow.
      - kit-2's route; sign-off drc PASS
      - 21,166 (151,805 cells, 451 SLVT)
      - core_widening.rst; kit3_signoff.txt
+   * - release-4
+     - c0ef9ba
+     - signoff run signoff/affine_mc.toml --release -j 7 on eco-5's database: SIGNOFF PASS (29 checks, lock and record among them)
+     - +25.3
+     - 0.0
+     - +3.1 (FF)
+     - 0
+     - sign-off drc PASS
+     -
+     - release4_affine_mc.txt
+   * - release-5
+     - c0ef9ba
+     - signoff run signoff/affine_mc_eco.toml --release -j 7 on kit-3's database, beside release-4: SIGNOFF PASS (30 checks, lock, frozen and record among them)
+     - +26.0
+     - 0.0
+     - +4.5 (FF)
+     - 0
+     - sign-off drc PASS
+     -
+     - release5_affine_mc_eco.txt
 
 The picture ``route.png`` is the GDS of eco-5 (M3 to M7 of the top cell) and ``eco_kit.png``
 that of kit-3, both drawn by ``scripts/gds_image.py`` (``make pictures``); release 1.0's

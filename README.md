@@ -96,8 +96,11 @@ Open and weak points:
   sign-off), with its sign-off and own checks about 55 minutes more. The kit update's hand-off
   views (`make eco-views`) and the frozen design's (`make views`) have not been rebuilt on the
   wider core.
-- The release bars (`signoff run --release`) have not been run on eco-5 or kit-3; release
-  1.0's runs stand for the narrower core only.
+- Release bars on the wider core (closed): release-4, `signoff run signoff/affine_mc.toml --release -j 7
+  --out build/signoff/release-affine_mc` on eco-5 (commit c0ef9ba), gives SIGNOFF PASS with 29
+  checks, lock and record among them (`runs/release4_affine_mc.txt`). release-5, the same for
+  `affine_mc_eco` on kit-3, ran beside it and gives SIGNOFF PASS with 30 checks, lock, frozen and record
+  among them (`runs/release5_affine_mc_eco.txt`).
 - Hold at FF is thin: +3.1 ps in both modes, on a read address of a chroma macro. The
   closure edits aim at 5 ps on input ports only.
 - The `rtl` check of sign-off failed once on release 1.0's ECO database (release-2, section
