@@ -394,6 +394,16 @@ explain the runs that changed the flow.
      - sign-off drc PASS
      -
      - release5_affine_mc_eco.txt
+   * - views-1
+     - 02df41f
+     - make views and make eco-views (4 threads) on eco-5's and kit-3's databases: Liberty of each corner, one corner a session, LEF abstract, netlist, SPEF, SDC
+     -
+     -
+     -
+     -
+     -
+     -
+     - this file, section Hand-off views
 
 The picture ``route.png`` is the GDS of eco-5 (M3 to M7 of the top cell) and ``eco_kit.png``
 that of kit-3, both drawn by ``scripts/gds_image.py`` (``make pictures``); release 1.0's
@@ -436,6 +446,58 @@ the RTL of commit 21745ce (strip order, 64 outstanding reads, synchronized reset
 after placement, 2 of them SLVT, and no failing endpoint at the slow corner. The least slack
 per unit was +9.4 ps in the chroma interpolator and +14.9 ps from the core reset's last flop
 to ``mem_rready``; vector derivation, with its new sum stage, had +21.1 ps.
+
+Hand-off views
+==============
+
+views-1 ran ``make views THREADS=4`` and then ``make eco-views THREADS=4`` on commit 02df41f,
+on the databases of eco-5 (``build/flow``) and kit-3 (``build/flow_eco``), about 5 minutes
+each. Each Liberty view comes from its own OpenROAD session with one corner loaded
+(``flow/views.tcl``), from the functional constraints without their driving cells. A short
+count of the six views (pins, arcs and their extreme values, read from the files):
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Pins
+     - Clock-to-output arcs, least value ps
+     - Setup arcs, largest ps
+     - Hold arcs, largest ps
+   * - eco-5 slow
+     - 893
+     - 219, 414.5
+     - 444, 163.2
+     - 444, 262.1
+   * - eco-5 typical
+     - 893
+     - 219, 306.3
+     - 444, 115.3
+     - 444, 190.9
+   * - eco-5 fast
+     - 893
+     - 219, 245.9
+     - 444, 93.9
+     - 444, 152.2
+   * - kit-3 slow
+     - 893
+     - 219, 419.5
+     - 444, 170.8
+     - 444, 265.8
+   * - kit-3 typical
+     - 893
+     - 219, 310.0
+     - 444, 121.2
+     - 444, 193.4
+   * - kit-3 fast
+     - 893
+     - 219, 248.8
+     - 444, 98.5
+     - 444, 153.8
+
+The fast views carry the fast corner's delays (a least clock-to-output of 245.9 ps against
+414.5 ps in the slow view), so they do not hide hold misses at a top level. The views were not
+read by a top level or compared with flat timing here; the design is one level.
 
 RTL freeze
 ==========

@@ -82,6 +82,9 @@ Closed on the wider core (commits b5b267a to 8b07fd9, runs route-5, eco-5, kit-2
   outline, and counts 126 cells added, 182 resized, 126 moved and 1,509 nets routed again.
   kit-2, the same ECO without the slew guard, failed sign-off's `electrical` check: six loads
   of one buffer's net at 320.7 ps against 320 (`runs/core_widening.rst`).
+- The hand-off views of both levels are rebuilt on the wider core (views-1 on commit 02df41f:
+  `make views` and `make eco-views`, each Liberty view in a session with one corner loaded;
+  `runs/README.rst`, section Hand-off views). No top level reads them here.
 - route-5 rebuilt the flow from synthesis on a new machine and repeated route-4 exactly
   through the global route; the detailed route, now pinned at 14 threads, gave route-4's
   router violations at every iteration in 38 minutes.
@@ -93,9 +96,7 @@ Open and weak points:
   eco-kit-gds`, `make signoff-eco`), not as one `make signoff` from a clean clone. On this
   machine the stages from an empty folder to the frozen design's sign-off took about 2 h 50 min
   and the kit update to GDS about 40 minutes of its own (the placement ran beside the frozen
-  sign-off), with its sign-off and own checks about 55 minutes more. The kit update's hand-off
-  views (`make eco-views`) and the frozen design's (`make views`) have not been rebuilt on the
-  wider core.
+  sign-off), with its sign-off and own checks about 55 minutes more.
 - Release bars on the wider core (closed): release-4, `signoff run signoff/affine_mc.toml --release -j 7
   --out build/signoff/release-affine_mc` on eco-5 (commit c0ef9ba), gives SIGNOFF PASS with 29
   checks, lock and record among them (`runs/release4_affine_mc.txt`). release-5, the same for
