@@ -394,6 +394,16 @@ explain the runs that changed the flow.
      - sign-off drc PASS
      -
      - release5_affine_mc_eco.txt
+   * - clean-3
+     - 02df41f
+     - one make signoff on a clean clone with an empty build folder, 4 h 36 min: both levels rebuilt (final.odb equal to eco-5's byte for byte), SIGNOFF PASS for affine_mc (28 checks) and affine_mc_eco (29 checks), every own check of both levels passes
+     - +25.3; +26.0 in the ECO
+     - 0.0
+     - +3.1 (FF), +9.3 (SS); +4.5 (FF) in the ECO
+     - 0
+     - 40,024 to 0, as route-5; sign-off drc PASS at both levels
+     - 151,679 cells, 393 SLVT; 151,805, 451 SLVT in the ECO
+     - clean_rebuild.rst; clean3_signoff.txt
    * - views-1
      - 02df41f
      - make views and make eco-views (4 threads) on eco-5's and kit-3's databases: Liberty of each corner, one corner a session, LEF abstract, netlist, SPEF, SDC

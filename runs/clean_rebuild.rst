@@ -1,6 +1,6 @@
-==========================================================
-clean-1 and clean-2: make signoff from a clean checkout
-==========================================================
+=====================================================================
+clean-1, clean-2 and clean-3: make signoff from a clean checkout
+=====================================================================
 
 clean-1 is ``make signoff SIGNOFF_JOBS=14`` on a fresh clone of commit 993157f with an empty
 build folder, on a machine of the same kind (15 cores, 48 GB) that held no earlier build. It
@@ -134,3 +134,86 @@ chains shift, 10 of 10 control outputs known after reset, idle power 4.7% (2.895
 60.957 mW at SS), no banned cell among 152,272 instances, and the changed instances from
 sign-off's frozen check: 126 cells added, 0 removed, 217 resized, 126 moved and 1,462 nets
 routed again. Each equals kit-1's figure. ``make signoff-eco`` ended without a failure.
+
+clean-3: one make signoff of both levels on the wider core
+==========================================================
+
+clean-3 is one ``make signoff`` (default settings: eight OpenROAD threads, 14 for both detailed
+routes, eight sign-off jobs) on a fresh clone of commit 02df41f with an empty build folder, run
+from 19:18 to 23:55. It builds the frozen design from the RTL, signs it off and runs its own
+checks (``make signoff-frozen``), then derives the kit update from the installed platform,
+builds the ECO on the frozen database, signs it off and runs its own checks (``make
+signoff-eco``), all in one command. The only other work on the machine was ``make views`` and
+``make eco-views`` at four threads in the main checkout's build folder (views-1), from 19:24 to
+19:41, during synthesis to the clock tree.
+
+What the rebuild reproduced
+---------------------------
+
+The clone's logs of every OpenROAD stage, from the floorplan to the routed ECO and from the kit
+update's edits to its final database, equal those of route-5, eco-5 and kit-3 line for line
+once times and memory are left out; synthesis differs only in its folder paths. The frozen
+design's ``final.odb`` is the same file byte for byte as eco-5's, and its ``final.def`` and
+``final.v`` too; the kit update's ``kit_route.def``, ``final.def``, ``final.v`` and swap lists
+equal kit-3's. The GDS and SPEF files differ from the earlier ones only in what they stamp in
+their headers; their sign-off figures are the same.
+
+Time per stage
+--------------
+
+From the files' times, at eight threads (14 for the detailed routes):
+
+=============================================  ========
+Stage                                          Minutes
+=============================================  ========
+run-time SRAM view and synthesis               3.5
+floorplan and power grid                       2
+global placement                               7
+placement                                      3
+clock tree, hold in both modes, setup          9.5
+global route                                   4
+detailed route (41 min 43 s, 46.6 GB peak)     46
+Vt ECO, setup at SS and hold at FF             5
+routed ECO: extraction, edits at FF and SS     6
+routed ECO: detailed route (47.2 GB peak)      28
+final database, netlist, SPEF and GDS          2.5
+sign-off of affine_mc, eight jobs              33
+own checks of affine_mc                        23
+kit update: kit files, edits and placement     2
+kit update: detailed route of 779 nets         26
+kit update: Vt swaps, final database, GDS      9
+sign-off of affine_mc_eco, eight jobs          41
+own checks of affine_mc_eco                    26
+=============================================  ========
+
+The detailed route took 46 minutes by the files (41 min 43 s by the router), against 38 minutes
+in route-5; the routed ECO's took 28 against 24 in eco-5. The whole command took 4 h 36 min 20
+s by ``/usr/bin/time -v``, which also gave the largest resident size of any process as
+48,287,132 kB (the routed ECO's detailed route); the swap was not touched.
+
+Sign-off of both levels
+-----------------------
+
+``signoff run signoff/affine_mc.toml -j 8`` gave SIGNOFF PASS (28 checks pass, lock, frozen,
+antenna, rebuilt, levels and faults not applicable) with eco-5's figures: setup +25.3 ps at SS,
+hold +9.3 / +10.2 / +3.1 ps at SS / TT / FF in ``func`` and +11.6 / +9.5 / +3.1 ps in
+``shift``, IR drop 1.43%, power 71.95 mW, clock pin slew 29.1 ps, port skew 37.0 ps. Its
+``record`` check found all 22 main figures within 2% of ``signoff.csv``. The own checks then
+passed: floorplan (53.18% starting utilization, every item met), SLVT 0.26% (393 of 151,679
+cells), all 16 chains shift, 10 of 10 control outputs known after reset, idle power 4.7% (2.870
+mW over 60.715 mW at SS).
+
+``signoff run signoff/affine_mc_eco.toml -j 8`` gave SIGNOFF PASS (29 checks pass, lock,
+antenna, rebuilt, levels and faults not applicable) with kit-3's figures: setup +26.0 ps at SS,
+hold +10.8 / +11.2 / +4.5 ps in ``func`` and +14.1 / +11.6 / +4.5 ps in ``shift``, IR drop
+1.43%, power 72.30 mW, clock pin slew 30.2 ps, port skew 38.9 ps; ``record`` within 2% and
+``frozen`` with 4 of 4 items. The ECO level's own checks then passed: floorplan (53.18%
+starting utilization, every item met), SLVT 0.30% (451 of 151,805 cells), all 16 chains shift,
+10 of 10 control outputs known after reset, idle power 4.7% (2.877 mW over 61.197 mW at SS), no
+banned cell among 151,814 instances, and sign-off's frozen check counts 126 cells added, 0
+removed, 182 resized, 126 moved and 1,509 nets routed again, as in kit-3.
+
+In both sign-offs the ``lock`` check had nothing to compare, since the clone has no locked copy
+beside it; release-4 and release-5 ran it in the project's checkout and it passed. ``make
+signoff`` ended with "make signoff: affine_mc passed, affine_mc_eco passed" and exit status 0.
+The check lines, verdicts and own-check summaries are in ``clean3_signoff.txt``.

@@ -22,8 +22,10 @@ the wider core, built from an empty build folder (RTL of commit 0f87251): eco-5 
 b5b267a to 0b0e526 and kit-3 on commit 8b07fd9. `signoff run signoff/affine_mc.toml --record`
 gave SIGNOFF PASS for eco-5 (`runs/eco5_signoff.txt`), and `make signoff-eco
 SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for kit-3 (`runs/kit3_signoff.txt`); the own checks
-of both levels pass. Release 1.0's figures,
-on the narrower core, are in section Release 1.0 and `runs/README.rst`.
+of both levels pass. clean-3, one `make signoff` on a clean clone of commit 02df41f with an
+empty build folder, rebuilt both levels to the same databases and figures, and gave SIGNOFF
+PASS for both with every own check passing (`runs/clean3_signoff.txt`). Release 1.0's
+figures, on the narrower core, are in section Release 1.0 and `runs/README.rst`.
 
 | Target (specification) | Limit | Frozen design (eco-5) | Kit-update ECO (kit-3) | Status |
 |---|---|---|---|---|
@@ -62,8 +64,9 @@ self-checking top-level bench (twelve runs, written from the specification indep
 the RTL) matches every output beat with the reference model. The Murphi models of the tile
 protocol pass, and eleven deliberately broken variants each fail (`make model`, outside CI).
 
-Closed on the wider core (commits b5b267a to 8b07fd9, runs route-5, eco-5, kit-2 and kit-3 in
-`runs/README.rst`, records in `runs/core_widening.rst`):
+Closed on the wider core (commits b5b267a to 02df41f; runs route-5, eco-5, kit-2, kit-3,
+release-4, release-5, views-1 and clean-3 in `runs/README.rst`, records in
+`runs/core_widening.rst` and `runs/clean_rebuild.rst`):
 
 - The frozen design `affine_mc` is signed off: eco-5 gives SIGNOFF PASS (28 checks pass, the
   rest not applicable) and passes the own checks (floorplan and scan targets, SLVT share,
@@ -82,6 +85,18 @@ Closed on the wider core (commits b5b267a to 8b07fd9, runs route-5, eco-5, kit-2
   outline, and counts 126 cells added, 182 resized, 126 moved and 1,509 nets routed again.
   kit-2, the same ECO without the slew guard, failed sign-off's `electrical` check: six loads
   of one buffer's net at 320.7 ps against 320 (`runs/core_widening.rst`).
+- One `make signoff` from a clean checkout (clean-3, commit 02df41f, `runs/clean_rebuild.rst`)
+  built both levels from an empty build folder and signed them off in 4 h 36 min: SIGNOFF PASS
+  for `affine_mc` (28 checks) and for `affine_mc_eco` (29 checks), and every own check of both
+  levels passed. Every OpenROAD stage's log equals that of route-5, eco-5 and kit-3 once times
+  are left out, and the frozen `final.odb` is eco-5's byte for byte. The sign-off figures are
+  those in the table. The `lock` check has nothing to compare in a clone outside the project's
+  folder; release-4 and release-5 ran it in the checkout.
+- Release bars on the wider core: release-4, `signoff run signoff/affine_mc.toml --release -j 7
+  --out build/signoff/release-affine_mc` on eco-5 (commit c0ef9ba), gives SIGNOFF PASS with 29
+  checks, lock and record among them (`runs/release4_affine_mc.txt`). release-5, the same for
+  `affine_mc_eco` on kit-3, ran beside it and gives SIGNOFF PASS with 30 checks, lock, frozen and record
+  among them (`runs/release5_affine_mc_eco.txt`).
 - The hand-off views of both levels are rebuilt on the wider core (views-1 on commit 02df41f:
   `make views` and `make eco-views`, each Liberty view in a session with one corner loaded;
   `runs/README.rst`, section Hand-off views). No top level reads them here.
@@ -91,21 +106,10 @@ Closed on the wider core (commits b5b267a to 8b07fd9, runs route-5, eco-5, kit-2
 
 Open and weak points:
 
-- The whole chain ran stage by stage in one build folder of the main checkout (`make route`,
-  `make final`, `make gds`, `signoff run --record` with the own checks beside it, `make
-  eco-kit-gds`, `make signoff-eco`), not as one `make signoff` from a clean clone. On this
-  machine the stages from an empty folder to the frozen design's sign-off took about 2 h 50 min
-  and the kit update to GDS about 40 minutes of its own (the placement ran beside the frozen
-  sign-off), with its sign-off and own checks about 55 minutes more.
-- Release bars on the wider core (closed): release-4, `signoff run signoff/affine_mc.toml --release -j 7
-  --out build/signoff/release-affine_mc` on eco-5 (commit c0ef9ba), gives SIGNOFF PASS with 29
-  checks, lock and record among them (`runs/release4_affine_mc.txt`). release-5, the same for
-  `affine_mc_eco` on kit-3, ran beside it and gives SIGNOFF PASS with 30 checks, lock, frozen and record
-  among them (`runs/release5_affine_mc_eco.txt`).
 - Hold at FF is thin: +3.1 ps in both modes, on a read address of a chroma macro. The
   closure edits aim at 5 ps on input ports only.
 - The `rtl` check of sign-off failed once on release 1.0's ECO database (release-2, section
-  Release 1.0) and passed in every other run on that database and on eco-5; the cause of that
+  Release 1.0) and passed in every other run on that database and on eco-5 and kit-3 (clean-3 among them); the cause of that
   one failure is not known.
 - The stages before routing still read the constraints before any parasitics; the routed
   sessions choose the port reference again.
