@@ -85,6 +85,7 @@ module affine_mc
   logic [1:0] core_reset_stages;
   logic [1:0] csr_reset_stages;
   logic core_reset_n;
+  logic core_reset_early_n;
   logic csr_reset_n;
   logic core_ports_on;
   logic csr_ports_on;
@@ -101,6 +102,11 @@ module affine_mc
   end
 
   assign core_reset_n = test_mode ? rst_n : core_reset_stages[1];
+
+  // The AXI4-Lite front end raises a ready one clk_csr cycle before the handshake, so it sees
+  // the core reset one edge ahead of the registers: a ready raised on edge 2 would otherwise be
+  // taken on edge 4, after the register file has entered reset on edge 3.
+  assign core_reset_early_n = test_mode ? rst_n : core_reset_stages[0];
 
   clock_gate u_csr_clock_gate (
     .clk(clk),
@@ -315,6 +321,7 @@ module affine_mc
   csr u_csr (
     .clk(registers_clk),
     .rst_n(core_reset_n),
+    .rst_early_n(core_reset_early_n),
     .clk_csr(clk_csr),
     .rst_csr_n(csr_reset_n),
     .csr_awvalid(csr_awvalid),

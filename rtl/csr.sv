@@ -3,12 +3,15 @@
 // the register file on clk with a four-phase request and acknowledge. The register file raises
 // command_hold, waits one cycle so that a command taken meanwhile shows in unit_idle, then carries
 // out the access. Configuration writes are refused with SLVERR unless the unit is idle, and each
-// one carried out pulses flush. A core reset answers the transfer in hand with SLVERR.
+// one carried out pulses flush. A core reset answers the transfer in hand with SLVERR. A ready is
+// raised only while rst_early_n, the core reset one clk edge ahead of rst_n, is high, so no
+// transfer is taken after the core reset has reached the register file.
 module csr
   import affine_mc_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_early_n,
   input  logic clk_csr,
   input  logic rst_csr_n,
   input  logic csr_awvalid,
@@ -100,7 +103,7 @@ module csr
 
   assign core_running = rst_n;
   assign front_idle = !csr_awready && !csr_arready && !holding && !request && !csr_bvalid && !csr_rvalid;
-  assign start = front_idle && core_running && !command_hold && !ack;
+  assign start = front_idle && core_running && rst_early_n && !command_hold && !ack;
   assign take_write = start && csr_awvalid && csr_wvalid && (prefer_write || !csr_arvalid);
   assign take_read = start && csr_arvalid && !take_write;
   assign accepting = csr_awready || csr_arready;
