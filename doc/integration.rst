@@ -33,11 +33,11 @@ correct but slower. The block never addresses a byte outside the configured plan
 Software
 ========
 
-Software writes the picture size, the pitch and the base addresses of the 16 picture slots
-while the unit is idle, for example between pictures. ``STATUS.IDLE`` shows the state. A
-configuration write while busy answers SLVERR and changes nothing, so software can retry it.
-Every configuration write invalidates the tile cache. A read error is reported in
-``STATUS.READ_ERROR`` with the failing address and does not stop prediction.
+Software writes the picture size, the pitch and the base addresses of the 16 picture slots while
+the unit is idle, for example between pictures. ``STATUS.IDLE`` shows the state. A configuration
+write while busy answers SLVERR and changes nothing, so software can retry it. Every configuration
+write invalidates the tile cache, except a ``CONTROL`` write that does not set ``FLUSH``. A read
+error is reported in ``STATUS.READ_ERROR`` with the failing address and does not stop prediction.
 
 Port budgets
 ============

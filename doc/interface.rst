@@ -134,10 +134,10 @@ Port             Dir    Bits  Meaning
 Registers
 =========
 
-Offsets are byte addresses on the AXI4-Lite port. Reads of write-only bits return 0. An
-address not listed, or not a multiple of 4, answers SLVERR with read data 0 and changes
-nothing. A core reset returns
-every register to its reset value; an AXI4-Lite reset changes none.
+Offsets are byte addresses on the AXI4-Lite port. Reads of write-only bits return 0. Bits outside
+the listed fields read 0 and ignore writes. An address not listed, or not a multiple of 4, answers
+SLVERR with read data 0 and changes nothing. A core reset returns every register to its reset
+value; an AXI4-Lite reset changes none.
 
 ==========  ==================  ======  =====  ===========================================
 Offset      Register            Access  Reset  Fields
@@ -153,8 +153,12 @@ Offset      Register            Access  Reset  Fields
 0x014       ``PICTURE_SIZE``    RW      0      bits 12:0 width, bits 28:16 height, in luma
                                                samples
 0x018       ``PITCH``           RW      0      bits 19:6 row pitch in bytes, of both planes
-0x020       ``HIT_COUNT``       RO      0      descriptors whose keys all hit, wrapping
-0x024       ``MISS_COUNT``      RO      0      tiles allocated, wrapping
+0x020       ``HIT_COUNT``       RO      0      descriptors whose keys all hit, wrapping,
+                                               since the last core reset; a flush or a
+                                               configuration change does not clear it
+0x024       ``MISS_COUNT``      RO      0      tiles allocated, wrapping, since the last
+                                               core reset; a flush or a configuration
+                                               change does not clear it
 0x100+16n   ``LUMA_BASE_LO``    RW      0      slot ``n`` (0 to 15), bits 31:6 of the luma
                                                plane's byte address
 0x104+16n   ``LUMA_BASE_HI``    RW      0      bits 7:0, address bits 39:32
@@ -162,11 +166,12 @@ Offset      Register            Access  Reset  Fields
 0x10C+16n   ``CHROMA_BASE_HI``  RW      0      bits 7:0, address bits 39:32
 ==========  ==================  ======  =====  ===========================================
 
-A write to ``CONTROL``, ``PICTURE_SIZE``, ``PITCH`` or a picture slot is a configuration change.
-It is carried out only while the unit is idle, and then marks every tile invalid; otherwise it
-answers SLVERR and changes nothing. A write to a read-only register answers SLVERR. A ``CONTROL``
-write with bit 0 clear changes nothing, and answers as a configuration change would. Writing
-1 to ``STATUS.READ_ERROR`` clears it, with ``READ_RESP`` and the error address, at any time. ``READ_ERROR``, ``READ_RESP`` and the error
+A write to ``CONTROL``, ``PICTURE_SIZE``, ``PITCH`` or a picture slot is a configuration change. It
+is carried out only while the unit is idle, and then marks every tile invalid; otherwise it answers
+SLVERR and changes nothing. A write to a read-only register answers SLVERR. A ``CONTROL`` write
+flushes only with ``wstrb[0]`` set and ``wdata[0]`` 1. Any other ``CONTROL`` write changes nothing
+and answers as a configuration change would. Writing 1 to ``STATUS.READ_ERROR`` clears it, with
+``READ_RESP`` and the error address, at any time. ``READ_ERROR``, ``READ_RESP`` and the error
 address hold the first error since the bit was last clear.
 
 Where requests meet
@@ -184,8 +189,11 @@ Two keys of one window on one tile       Merged into one lookup
 Victim wanted but every tile is in use   Lookup stalls until a descriptor releases a tile
 Error response in a fill                 The tile fills with the data received and is used;
                                          ``READ_ERROR`` and the address are set
-``READ_ERROR`` cleared as a new error    The new error sets it again
-arrives
+``READ_ERROR`` cleared as a new error    The new error sets it again. An error reaches
+arrives                                  ``STATUS`` at most 34 ``clk`` cycles after the
+                                         handshake of its beat (18 while the fill's address
+                                         engine is free), and a clear carried out within
+                                         that time may be ordered either way against it
 Register read and write waiting at once  Taken in turn, one transfer at a time
 Core reset in mid-traffic                Pipeline, tags, reads and registers are reset; no
                                          port accepts a transfer until the reset has been

@@ -137,7 +137,7 @@ xFrac    fL taps                         xFrac    fL taps
 
 Both passes always run. A zero fraction gives ``h = 16 R`` and ``p = h`` exactly, which is
 what H.266 computes for the one-pass and copy cases, so the hardware needs no bypass. The
-values ``h`` lie in ``[-5626, 21994]`` and ``p`` in ``[-15120, 31488]``, so 16 signed bits
+values ``h`` lie in ``[-5627, 21994]`` and ``p`` in ``[-15122, 31488]``, so 16 signed bits
 hold both.
 
 PROF
@@ -273,10 +273,11 @@ chroma macros, seven cycles per chroma block.
 Fills
 -----
 
-The frame buffer holds each sample in a 16-bit container, value in bits 9:0. Luma row ``y``
-of slot ``s`` starts at ``luma_base[s] + y * pitch``, chroma row ``y`` at ``chroma_base[s] + y *
-pitch``, with Cb and Cr alternating in 16-bit containers. Bases and pitch are 64-byte aligned.
-A tile row is 36 bytes from byte ``36 tc`` of its picture row, for luma and for chroma alike.
+The frame buffer holds each sample in a 16-bit container, value in bits 9:0, and bits 15:10 are
+ignored. Luma row ``y`` of slot ``s`` starts at ``luma_base[s] + y * pitch``, chroma row ``y`` at
+``chroma_base[s] + y * pitch``, with Cb and Cr alternating in 16-bit containers. Bases and pitch
+are 64-byte aligned. A tile row is 36 bytes from byte ``36 tc`` of its picture row, for luma and
+for chroma alike.
 
 A fill reads the tile's 16 luma rows and 8 chroma rows. Each row is one INCR burst of two
 32-byte beats (``arlen`` 1, ``arsize`` 5) from the 32-byte aligned address below its first
@@ -472,13 +473,16 @@ the synchronizer and the two plain flops are both bypassed to the port.
 Reset timing is counted in edges of the domain's own clock (``clk`` for ``rst_n``, ``clk_csr``
 for ``rst_csr_n``), where edge 1 is the first rising edge after the port changes.
 
-==============================================  ===============  ===============
+==============================================  ===============  ======================================
 Effect                                          Assertion        Release
-==============================================  ===============  ===============
+==============================================  ===============  ======================================
 ports listed below go quiet or wake             at once          after edge 4
 synchronized reset changes                      after edge 2     after edge 4
 first edge with registers in or out of reset    edge 3           edge 5
-==============================================  ===============  ===============
+first transfer taken after an AXI4-Lite reset                    ``clk_csr`` edge 6
+first transfer taken after a core reset                          second ``clk_csr`` edge from ``clk``
+                                                                 edge 5
+==============================================  ===============  ======================================
 
 Both columns move one edge later when the port changes too close to edge 1 for the first flop
 to sample it cleanly. A core reset therefore reaches the register file on ``clk`` edge 3 or 4,
