@@ -2371,6 +2371,176 @@ module affine_mc_tb;
     check_shadow();
   endtask
 
+  // AXI4-Lite transfers offered around a core reset
+
+  // Handshakes on clk_csr edges
+  bit     offer_watch;
+  longint offer_edges [$];
+  string  offer_channels [$];
+  int     offer_reset_counts [int];
+  int     offer_release_counts [int];
+
+  always begin
+    csr_to_sample();
+    if (offer_watch) begin
+      if (csr_awvalid && csr_awready) begin
+        offer_edges.push_back(edge_count + 1);
+        offer_channels.push_back("aw");
+      end
+      if (csr_wvalid && csr_wready) begin
+        offer_edges.push_back(edge_count + 1);
+        offer_channels.push_back("w");
+      end
+      if (csr_arvalid && csr_arready) begin
+        offer_edges.push_back(edge_count + 1);
+        offer_channels.push_back("ar");
+      end
+    end
+  end
+
+  // Kinds: 0 read of ID, 1 write to PITCH, 2 both at once. The valid rises in cycle 5 after the
+  // alignment and rst_n falls in cycle fall_cycle, so 1 to 8 offer the transfer from four cycles
+  // after the fall to three before it, with the clk_csr edges on odd and on even edges of the reset.
+  task automatic core_reset_offer(int kind, int fall_cycle);
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_data;
+    logic [31:0] pitch_value;
+    longint assert_edge;
+    longint release_edge;
+    longint wake_edge;
+    longint first_edge;
+    bit writes;
+    bit reads;
+    bit odd_edges;
+    string kind_name;
+    string parity;
+    string label;
+
+    writes = kind != 0;
+    reads = kind != 1;
+    pitch_value = 32'(64 * stimulus::random_between(1, 8191));
+    if (writes) write_register(PITCH_ADDRESS, pitch_value ^ 32'h000F_FFC0);
+    write_response = DROPPED;
+    read_response = DROPPED;
+    read_data = '0;
+    odd_edges = 1'b0;
+    assert_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    release_edge = 64'h7FFF_FFFF_FFFF_FFFF;
+    offer_edges.delete();
+    offer_channels.delete();
+
+    // align to a clk_csr edge
+    do step(); while (!clk_csr_en);
+    offer_watch = 1'b1;
+    fork
+      begin
+        step(4);
+        fork
+          if (writes) csr_write(PITCH_ADDRESS, pitch_value, 4'hF, write_response);
+          if (reads) csr_read(ID_ADDRESS, read_data, read_response);
+        join
+      end
+      begin
+        step(fall_cycle);
+        odd_edges = clk_csr_en;
+        assert_edge = edge_count + 1;
+        assert_core_reset();
+        step(8);
+        release_core_reset();
+        release_edge = edge_count + 1;
+      end
+    join
+
+    // no second answer
+    step(24);
+    offer_watch = 1'b0;
+    kind_name = (kind == 0) ? "read" : "write";
+    if (kind == 2) kind_name = "write and read";
+    parity = odd_edges ? "odd" : "even";
+    label = $sformatf("%s offered in cycle %0d of a core reset, clk_csr on %s edges", kind_name, 5 - fall_cycle,
+                      parity);
+
+    // Edges of each handshake. A ready raised before edge 2 may still be taken up to edge 3, and
+    // the transfer is then answered SLVERR; from edge 4 to edge 4 of the release none is allowed.
+    first_edge = 0;
+    foreach (offer_edges[n]) begin
+      string phase;
+      int edge_number;
+      if (offer_edges[n] < release_edge) begin
+        phase = "reset";
+        edge_number = int'(offer_edges[n] - assert_edge) + 1;
+        offer_reset_counts[edge_number]++;
+      end else begin
+        phase = "release";
+        edge_number = int'(offer_edges[n] - release_edge) + 1;
+        offer_release_counts[edge_number]++;
+        if (first_edge == 0 || offer_edges[n] < first_edge) first_edge = offer_edges[n];
+      end
+      if (offer_edges[n] >= assert_edge + 3 && offer_edges[n] < release_edge + 4) begin
+        fail($sformatf("%s: %s handshake on %s edge %0d", label, offer_channels[n], phase, edge_number));
+      end
+    end
+
+    // a waiting transfer is taken on the second clk_csr edge from edge 5 of the release
+    wake_edge = release_edge + 4;
+    if (wake_edge[0] != (assert_edge[0] ^ !odd_edges)) wake_edge++;
+    if (first_edge != 0 && first_edge != wake_edge + 2) begin
+      fail($sformatf("%s: first handshake after the release on release edge %0d, expected %0d", label,
+                     first_edge - release_edge + 1, wake_edge - release_edge + 3));
+    end
+
+    // answers and read back
+    clear_shadow();
+    if (writes) begin
+      judge_answer({label, ", write"}, write_response, 32'h0, 32'h0, write_latency, write_address_edge,
+                   write_answer_edge, assert_edge, release_edge);
+      if (write_response == OKAY && write_address_edge >= release_edge) begin
+        shadow_write(PITCH_ADDRESS, pitch_value, 4'hF);
+      end
+    end
+    if (reads) begin
+      judge_answer({label, ", read"}, read_response, read_data, ID_VALUE, read_latency, read_address_edge,
+                   read_answer_edge, assert_edge, release_edge);
+    end
+    if (writes) expect_register(PITCH_ADDRESS, shadow[PITCH_ADDRESS]);
+  endtask
+
+  task automatic test_csr_core_reset_offer();
+    int cases;
+    int handshakes;
+    string text;
+
+    measure_transfers();
+    cases = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int fall_cycle = 1; fall_cycle <= 8; fall_cycle++) begin
+        core_reset_offer(kind, fall_cycle);
+        cases++;
+      end
+    end
+
+    // bench ends idle
+    expect_register(STATUS_ADDRESS, 32'h1);
+    expect_register(PITCH_ADDRESS, shadow[PITCH_ADDRESS]);
+    if (write_issued != write_served || read_issued != read_served || csr_bvalid || csr_rvalid) begin
+      fail("AXI4-Lite front end not idle after the core reset offers");
+    end
+
+    handshakes = 0;
+    text = "";
+    foreach (offer_reset_counts[edge_number]) begin
+      text = {text, $sformatf(" reset edge %0d: %0d,", edge_number, offer_reset_counts[edge_number])};
+      handshakes += offer_reset_counts[edge_number];
+    end
+    foreach (offer_release_counts[edge_number]) begin
+      text = {text, $sformatf(" release edge %0d: %0d,", edge_number, offer_release_counts[edge_number])};
+      handshakes += offer_release_counts[edge_number];
+    end
+    $display("core reset offers: %0d cases, %0d handshakes by clk edge,%s", cases, handshakes,
+             text.substr(0, text.len() - 2));
+  endtask
+
   // Error responses still fill the tile and are reported once
   task automatic test_read_errors();
     command_t c;
@@ -2740,7 +2910,10 @@ module affine_mc_tb;
       "backpressure": test_backpressure();
       "random": test_random();
       "protocol_cases": test_protocol_cases();
-      "csr_resets": test_csr_resets();
+      "csr_resets": begin
+        test_csr_resets();
+        test_csr_core_reset_offer();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
