@@ -499,7 +499,11 @@ the units' own handshakes rather than the gated ports, because the two can diffe
 before the registers are reset.
 
 The AXI4-Lite front end accepts no transfer while the core domain is in reset. A transfer offered
-then waits and is taken normally once the synchronized core reset has been released. A transfer
+then waits and is taken normally once the synchronized core reset has been released. Because a
+ready raised on one ``clk_csr`` edge is taken on the next, the front end also reads the first of
+the two plain flops, which falls one edge ahead of the registers. It raises no ready from
+``clk`` edge 2 on, so a transfer is taken on edge 3 at the latest and never after the reset has
+reached the register file. A transfer
 that the front end has accepted and not yet answered when it sees the core in reset is
 interrupted. The front end answers it at once, exactly once, with SLVERR (read data 0). The
 register file has lost the request with its own reset, and a request still raised when the core

@@ -60,7 +60,7 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of each resp
 scheme = "reset"
 from = ["rst_n", "rst_csr_n"]
 modes = ["func"]
-reason = "each reset port is asserted asynchronously and reaches only its synchronizer, whose output passes two more flops before any register uses it"
+reason = "each reset port is asserted asynchronously and reaches only its synchronizer, whose output passes one more flop before the AXI4-Lite front end reads it and two before any register uses it"
 
 [[crossing]]
 scheme = "other"
