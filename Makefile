@@ -231,7 +231,7 @@ test: test-bench ci-flow test-early
 # The goals need the layout since the outline joined them (die_area_um2), so the whole sign-off
 # judges them; here the bench prints its figures.
 test-bench:
-	signoff run signoff/affine_mc.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci-bench
+	signoff run signoff/affine_mc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-bench
 
 test-early: ci-flow $(SRAM_LIB)
 	signoff run signoff/affine_mc.toml --early build/flow-ci/global_place.odb -j $(SIGNOFF_CORES)

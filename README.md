@@ -206,7 +206,7 @@ under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: `signoff run signoff/affine_mc.toml --only lock,design,bench,coverage`, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
+| `make test` | the CI checks: `signoff run signoff/affine_mc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco`, `eco-route`, `final`, `gds` | the flow stages, each saving a database under `build/flow/` (the Vt ECO saves lists of swaps; the routed ECO, `flow/eco_route.mk`, applies them to the routed database, edits at FF and then SS, and routes the changed nets); a stage reruns when the content of its inputs changes; OpenROAD runs with `THREADS` (8) threads, the detailed route with `ROUTE_THREADS` (14) and the routed ECO's detailed route with `ECO_ROUTE_THREADS` (14), each alone on the machine (about 47 GB) |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC |
 | `make signoff` | both levels in turn: the frozen design (`make signoff-frozen`: the whole `signoff run` of `affine_mc` and then the project's own checks) and the kit-update ECO (`make signoff-eco`); it fails if either does |
