@@ -414,6 +414,26 @@ explain the runs that changed the flow.
      -
      -
      - this file, section Hand-off views
+   * - route-6
+     - 845af8b (RTL of 33862a2)
+     - make signoff on a clone with an empty build folder on a new machine, restarted once after the clock tree's first stage with SIGNOFF_FLAGS=--record: synthesis to detailed route, Vt swaps at SS
+     - +25.3 (flow, after the swaps)
+     - 0.0
+     - 6,053 hold buffers after the tree
+     - 0
+     - 40,752 to 0 in eight iterations (router), 1 h 22 min at 14 threads, 47.2 GB
+     - 148,367 cells synthesized
+     - front_end_reset.rst
+   * - eco-6
+     - 845af8b (RTL of 33862a2)
+     - route-6 with the routed ECO (223 hold buffers, one slew split, 446 nets routed again); GDS; signoff run signoff/affine_mc.toml -j 8 --record: SIGNOFF FAIL (27 pass, slack fails), own checks pass beside it
+     - +25.3
+     - 0.0
+     - -4.3 (FF) on one macro input, +12.1 (SS); -4.3 in shift at FF
+     - 0
+     - 472, 152, 1, 0 in the ECO's route; sign-off drc PASS
+     - 21,174 (151,839 cells, 434 SLVT)
+     - front_end_reset.rst; eco6_signoff.txt
 
 The picture ``route.png`` is the GDS of eco-5 (M3 to M7 of the top cell) and ``eco_kit.png``
 that of kit-3, both drawn by ``scripts/gds_image.py`` (``make pictures``); release 1.0's

@@ -7,18 +7,18 @@ affine_mc,bench_idle_start_ns,8423.9
 affine_mc,bench_miss_subblock_cycles,7.375
 affine_mc,bench_miss_wide_unit_subblock_cycles,7.156
 affine_mc,bench_subblock_cycles,5
-affine_mc,cell_area_um2,21163.9
+affine_mc,cell_area_um2,21174.3
 affine_mc,core_area_um2,40121.8
 affine_mc,die_area_um2,40669.8
 affine_mc,excepted_endpoints,0
 affine_mc,exceptions,4
-affine_mc,hold_slack_ns,0.003084
+affine_mc,hold_slack_ns,-0.004257
 affine_mc,period_ns,1
-affine_mc,power_mw,71.9523
-affine_mc,setup_slack_ns,0.025312
-affine_mc,synth_cells,148370
+affine_mc,power_mw,72.0044
+affine_mc,setup_slack_ns,0.025325
+affine_mc,synth_cells,148367
 affine_mc,timed_endpoints,82850
-affine_mc,wire_length_um,801919
+affine_mc,wire_length_um,804375
 affine_mc_eco,bench_busy_end_ns,7045.8
 affine_mc_eco,bench_busy_start_ns,1268.9
 affine_mc_eco,bench_hit_latency_cycles,26

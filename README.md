@@ -17,6 +17,11 @@ edge. `runs/eco_kit.png` is the same view of the kit-update ECO kit-3.
 
 ## Targets and results
 
+The RTL changed at commit 33862a2, which makes the AXI4-Lite front end read the core reset one
+flop early (`runs/front_end_reset.rst`). Its first layout, eco-6, is not signed off: one hold
+miss of 4.3 ps at FF stays open (section Status). The table below is therefore the last
+signed-off state, which is of the RTL before that commit.
+
 The table gives the figures of the frozen design eco-5 and of its kit-update ECO kit-3, both on
 the wider core, built from an empty build folder (RTL of commit 0f87251): eco-5 on commits
 b5b267a to 0b0e526 and kit-3 on commit 8b07fd9. `signoff run signoff/affine_mc.toml --record`
@@ -64,14 +69,32 @@ self-checking top-level bench (twelve runs, written from the specification indep
 the RTL) matches every output beat with the reference model. The Murphi models of the tile
 protocol pass, and eleven deliberately broken variants each fail (`make model`, outside CI).
 
-Closed on the wider core (commits b5b267a to 02df41f; runs route-5, eco-5, kit-2, kit-3,
+Current RTL (commit 33862a2), run eco-6 (`runs/front_end_reset.rst`):
+
+- The frozen level was rebuilt from synthesis on commit 845af8b, with the same flow,
+  constraints and floorplan. `signoff run signoff/affine_mc.toml --record` on eco-6 gives SIGNOFF FAIL
+  with one failing check, `slack`: hold at FF misses by 4.3 ps in both modes on one endpoint,
+  a read address of the chroma macro `u_chroma_sram_g2`. It stands in `signoff/pending`.
+  Every other check passes (excerpt `runs/eco6_signoff.txt`), and so do the own
+  checks of the frozen level: floorplan (53.19%), SLVT share (434 of 151,839 cells, 0.29%),
+  scan shift through all 16 chains, four-state reset (10 of 10) and idle power (2.874 mW
+  over 60.781 mW, 4.7%).
+- The kit-update ECO has not been run on eco-6, so `affine_mc_eco` of the current RTL is
+  neither built nor signed off. kit-3 below is the ECO of the previous RTL.
+- The bench's csr_resets run now also offers 24 AXI4-Lite transfers around a core reset
+  and passes on the current RTL; as a run of its own it failed on the previous RTL.
+- CI's sign-off call now includes mutants: 6 min 59 s for lock, design, bench, coverage and
+  mutants at eight jobs on this machine, with 28 of 30 and 19 of 20 caught. CI took 747 s
+  before the mutants joined it, and its time with them is not yet measured.
+
+Closed on the previous RTL and the wider core (commits b5b267a to 02df41f; runs route-5, eco-5, kit-2, kit-3,
 release-4, release-5, views-1 and clean-3 in `runs/README.rst`, records in
 `runs/core_widening.rst` and `runs/clean_rebuild.rst`):
 
 - The frozen design `affine_mc` is signed off: eco-5 gives SIGNOFF PASS (28 checks pass, the
   rest not applicable) and passes the own checks (floorplan and scan targets, SLVT share,
   scan shift through all 16 chains, four-state reset, idle power ratio). The core is widened
-  inside the frozen die, to 53.18% at the start, and `signoff/pending` is empty. Every routed
+  inside the frozen die, to 53.18% at the start, and `signoff/pending` was empty for it. Every routed
   session of the flow reads the SPEF before the constraints, so the port budgets count from
   the register that sign-off picks (design review, finding 30); the flow's last timing of
   eco-5 equals sign-off's (+25.3 ps setup and +9.3 ps hold at SS). The routed ECO adds 240
@@ -106,7 +129,11 @@ release-4, release-5, views-1 and clean-3 in `runs/README.rst`, records in
 
 Open and weak points:
 
-- Hold at FF is thin: +3.1 ps in both modes, on a read address of a chroma macro. The
+- eco-6 misses hold at FF by 4.3 ps on one chroma macro input, in both modes. Every cell on
+  the path is RVT already, so the fix is one more hold buffer by a routed ECO round, after
+  which the kit-update ECO and both sign-offs run again.
+
+- Hold at FF is thin in eco-5 and kit-3: +3.1 ps in both modes, on a read address of a chroma macro. The
   closure edits aim at 5 ps on input ports only.
 - The `rtl` check of sign-off failed once on release 1.0's ECO database (release-2, section
   Release 1.0) and passed in every other run on that database and on eco-5 and kit-3 (clean-3 among them); the cause of that
@@ -124,8 +151,15 @@ Open and weak points:
   stage empty and the next row ready. No run reaches that state, and `bipred_avg` is proved to
   refuse only row 0 of a uni subblock or row 1 of a list-1 subblock; the rest of the
   unreachability argument is not proved.
+- A transfer whose ready was raised on `clk` edge 1 of a core reset is still taken on edge 3,
+  the edge on which the register file enters reset, and is answered SLVERR.
 - Bench: the race that the reset fix removes cannot be shown in simulation and rests on the
-  structure that sign-off's crossings check reads. The bench does not read the tiles' pin
+  structure that sign-off's crossings check reads. The bench's standing check on AXI4-Lite
+  handshakes during a core reset allows one up to the third `clk_csr` edge, and only the 24
+  core-reset offers of the csr_resets run hold the tighter bound. Those offers start at most
+  four cycles after the fall of `rst_n`, hold the reset for nine cycles, change `rst_n` well
+  clear of a clock edge and use only `ID` and `PITCH` with full strobes, with the answer
+  channels always ready. The bench does not read the tiles' pin
   counts, which the specification bounds at 62 of 63 (design review, finding 16).
   `test=lone_cu` holds the pace after a stall to its read bound of 5n - 3 cycles, with no
   margin.
@@ -175,9 +209,12 @@ Status. Later commits widen the core to meet 53%, and eco-5 and kit-3 close both
 The RTL was frozen at commit 21745ce with the outline that it fixes: a die of 253.584 x 160.380
 um around a core of 249.264 x 156.060 um (1.597:1, 53.0% at the floorplan). After the freeze an
 RTL change needs a reason from a report, a review finding or a failing test. One change has
-been made since: commit 0f87251 deepens the luma and chroma queues from 32 and 8 entries to 48
-and 12, because the miss-streaming goal failed (8.53 and 8.49 against 8), with a fresh reading
-of the change in the design review (finding 16). The bench changes since the freeze add checks.
+Two changes have been made since. Commit 0f87251 deepens the luma and chroma queues from 32 and 8
+entries to 48 and 12, because the miss-streaming goal failed (8.53 and 8.49 against 8), with a
+fresh reading of the change in the design review (finding 16). Commit 33862a2 makes the
+AXI4-Lite front end read the core reset one flop early, because a transfer offered as a core
+reset began was taken one edge after the register file had entered reset and answered SLVERR
+(`runs/front_end_reset.rst`). The bench changes since the freeze add checks.
 
 ## Layout of the repository
 
