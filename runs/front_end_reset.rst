@@ -150,5 +150,8 @@ Not run
 
 - The kit-update ECO on eco-6 and the sign-off of ``affine_mc_eco`` for the current RTL.
 - The hold fix above, and with it a passing sign-off of the current RTL.
-- CI with mutants, whose time is measured only by its next run; the hand-off views and the
-  GDS pictures of eco-6.
+- The hand-off views and the GDS pictures of eco-6.
+
+The whole CI entry, ``.ci/run`` on a clean clone of commit 5658f09 with an empty HOME, passed
+in 1,693 s on the build machine, over the aim of about 20 minutes (``ci_time`` in
+``signoff/pending``).

@@ -84,8 +84,10 @@ Current RTL (commit 33862a2), run eco-6 (`runs/front_end_reset.rst`):
 - The bench's csr_resets run now also offers 24 AXI4-Lite transfers around a core reset
   and passes on the current RTL; as a run of its own it failed on the previous RTL.
 - CI's sign-off call now includes mutants: 6 min 59 s for lock, design, bench, coverage and
-  mutants at eight jobs on this machine, with 28 of 30 and 19 of 20 caught. CI took 747 s
-  before the mutants joined it, and its time with them is not yet measured.
+  mutants at eight jobs on this machine, with 28 of 30 and 19 of 20 caught. The whole CI
+  entry (`.ci/run` on a clean clone of commit 5658f09, empty HOME) passed in 1,693 s on this
+  machine, over the aim of about 20 minutes, and stands in `signoff/pending` as `ci_time`.
+  CI took 747 s on its own machine before the mutants joined it.
 
 Closed on the previous RTL and the wider core (commits b5b267a to 02df41f; runs route-5, eco-5, kit-2, kit-3,
 release-4, release-5, views-1 and clean-3 in `runs/README.rst`, records in
