@@ -76,16 +76,18 @@ module affine_mc
 
   // resets and the AXI4-Lite clock
   // The synchronizer outputs fall with their ports, so they only silence the ports. Every
-  // register takes its reset from two more plain flops, which resolve that fall onto a clock
-  // edge. Those flops sit outside reset_sync because the flow keeps reset_sync out of the scan
-  // chains, and they are plain scan flops like any other.
+  // register takes its reset from plain flops behind them, which resolve that fall onto a clock
+  // edge: two on clk_csr, and on clk the second of three, or for the register file the OR of
+  // the second and third. Those flops sit outside reset_sync because the flow keeps reset_sync
+  // out of the scan chains, and they are plain scan flops like any other.
   logic clk_csr;
   logic core_reset_async_n;
   logic csr_reset_async_n;
-  logic [1:0] core_reset_stages;
+  logic [2:0] core_reset_stages;
   logic [1:0] csr_reset_stages;
   logic core_reset_n;
   logic core_reset_early_n;
+  logic registers_reset_n;
   logic csr_reset_n;
   logic core_ports_on;
   logic csr_ports_on;
@@ -98,15 +100,19 @@ module affine_mc
   );
 
   always_ff @(posedge clk) begin
-    core_reset_stages <= {core_reset_stages[0], core_reset_async_n};
+    core_reset_stages <= {core_reset_stages[1:0], core_reset_async_n};
   end
 
   assign core_reset_n = test_mode ? rst_n : core_reset_stages[1];
 
-  // The AXI4-Lite front end raises a ready one clk_csr cycle before the handshake, so it sees
-  // the core reset one edge ahead of the registers: a ready raised on edge 2 would otherwise be
-  // taken on edge 4, after the register file has entered reset on edge 3.
+  // The AXI4-Lite front end raises a ready one clk_csr cycle before the handshake, and a ready
+  // can fall only on the next clk_csr edge, two clk edges later. It reads core_reset_stages[0],
+  // whose fall follows clk edge 1, and the register file enters the core reset one clk edge
+  // after the other registers (edge 4), since it takes the OR of core_reset_stages[1] and the
+  // flop behind it. A ready raised on edge 1 is thus taken on edge 3 at the latest, before the
+  // register file's reset, and the release is the same edge for all.
   assign core_reset_early_n = test_mode ? rst_n : core_reset_stages[0];
+  assign registers_reset_n = test_mode ? rst_n : core_reset_stages[1] | core_reset_stages[2];
 
   clock_gate u_csr_clock_gate (
     .clk(clk),
@@ -320,7 +326,7 @@ module affine_mc
 
   csr u_csr (
     .clk(registers_clk),
-    .rst_n(core_reset_n),
+    .rst_n(registers_reset_n),
     .rst_early_n(core_reset_early_n),
     .clk_csr(clk_csr),
     .rst_csr_n(csr_reset_n),

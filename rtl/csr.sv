@@ -4,7 +4,7 @@
 // command_hold, waits one cycle so that a command taken meanwhile shows in unit_idle, then carries
 // out the access. Configuration writes are refused with SLVERR unless the unit is idle, and each
 // one carried out pulses flush. A core reset answers the transfer in hand with SLVERR. A ready is
-// raised only while rst_early_n, the core reset one clk edge ahead of rst_n, is high, so no
+// raised only while rst_early_n, which falls two clk edges ahead of rst_n, is high, so no
 // transfer is taken after the core reset has reached the register file.
 module csr
   import affine_mc_pkg::*;
