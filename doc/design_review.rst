@@ -130,8 +130,8 @@ the outcome for the design as it now stands.
        synchronous reset, so a reset of one domain can tear a register write that the other
        domain is taking.
      - high
-     - Fixed. Two plain flops in each domain follow each synchronizer, and only their output
-       resets registers or reaches the other domain. The ports go quiet at once and wake when
+     - Fixed. Plain flops follow each synchronizer, two on ``clk_csr`` and three on ``clk``,
+       and only they reset registers or reach the other domain. The ports go quiet at once and wake when
        the registers leave reset, and the front end holds a transfer three cycles before the
        register file sees it, so an AXI4-Lite reset drops it.
      - ``test=csr_resets`` (each reset alone at every cycle of a register write); the

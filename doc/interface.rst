@@ -197,7 +197,11 @@ arrives                                  ``STATUS`` at most 34 ``clk`` cycles af
 Register read and write waiting at once  Taken in turn, one transfer at a time
 Core reset in mid-traffic                Pipeline, tags, reads and registers are reset; no
                                          port accepts a transfer until the reset has been
-                                         released through its synchronizer
+                                         released through its synchronizer, except an
+                                         AXI4-Lite transfer whose ready was already raised,
+                                         which is taken up to ``clk`` edge 3 after the fall
+                                         (edge 4 when ``rst_n`` falls close to edge 1) and
+                                         answered SLVERR
 Core reset while an AXI4-Lite transfer   Answered once with SLVERR (read data 0) as soon as
 has been taken and not yet answered      the front end sees the reset; any later answer of
                                          the register file to it is dropped. A transfer
@@ -211,7 +215,9 @@ AXI4-Lite reset in mid-traffic           The front end returns to idle and drops
                                          effect; prediction goes on
 =======================================  ====================================================
 
-Ports behind a reset go quiet as soon as it is asserted. The edges at which registers enter and
-leave reset are given in the specification under Clocks, resets and modes. Once both domains
+At a core reset the core ports go quiet as soon as it is asserted, and the AXI4-Lite readies
+once the front end has seen it, as the table gives. An AXI4-Lite reset quiets the AXI4-Lite
+ports at once. The edges at which registers enter and leave reset are given in the
+specification under Clocks, resets and modes. Once both domains
 are out of reset, a transfer offered in the first cycle is taken. Each reset must stay asserted
 for at least four ``clk`` cycles, so that both domains see it.

@@ -463,12 +463,16 @@ domains are timed together as synchronous paths of 1 ns and no crossing needs a 
 
 ``rst_n`` resets the core domain and ``rst_csr_n`` the AXI4-Lite domain. Each is asserted
 asynchronously into a two-flop ``reset_sync`` in its own domain, which clears at once and
-releases on a clock edge. Its output only holds the domain's ports quiet. Two more plain flops
-follow it, and only their output resets registers or goes to the other domain. Assertion then
-also arrives on a clock edge, so every register of a domain enters reset on the same edge and
-the other domain samples a clean level. Every register outside ``reset_sync`` has a
-synchronous reset or none, because no ASAP7 scan flop has an asynchronous one. In ``test_mode``
-the synchronizer and the two plain flops are both bypassed to the port.
+releases on a clock edge. Its output only holds the domain's ports quiet. Plain flops follow
+it, two on ``clk_csr`` and three on ``clk``, and only they reset registers or reach the other
+domain. On ``clk_csr`` the second resets the registers. On ``clk`` the second resets the
+registers, the register file takes the OR of the second and the third, and the AXI4-Lite front
+end also reads the first (see below). Assertion then also arrives on a clock edge, so the other
+domain samples a clean level and every register of a domain enters reset on the same edge,
+except the register file, which enters a core reset one edge after the rest and leaves it with
+them. Every register outside ``reset_sync`` has a synchronous reset or none, because no ASAP7
+scan flop has an asynchronous one. In ``test_mode`` the synchronizer and the plain flops are
+bypassed to the port.
 
 Reset timing is counted in edges of the domain's own clock (``clk`` for ``rst_n``, ``clk_csr``
 for ``rst_csr_n``), where edge 1 is the first rising edge after the port changes.
@@ -479,13 +483,14 @@ Effect                                          Assertion        Release
 ports listed below go quiet or wake             at once          after edge 4
 synchronized reset changes                      after edge 2     after edge 4
 first edge with registers in or out of reset    edge 3           edge 5
+the same, register file at a core reset         edge 4           edge 5
 first transfer taken after an AXI4-Lite reset                    ``clk_csr`` edge 6
 first transfer taken after a core reset                          second ``clk_csr`` edge from ``clk``
                                                                  edge 5
 ==============================================  ===============  ======================================
 
 Both columns move one edge later when the port changes too close to edge 1 for the first flop
-to sample it cleanly. A core reset therefore reaches the register file on ``clk`` edge 3 or 4,
+to sample it cleanly. A core reset therefore reaches the register file on ``clk`` edge 4 or 5,
 and the AXI4-Lite front end at the first ``clk_csr`` edge from then on. An AXI4-Lite reset
 reaches the front end on ``clk_csr`` edge 3 or 4, which is ``clk`` edge 5 to 8. A reset held for
 the four ``clk`` cycles that the interface asks for is seen by both domains.
@@ -499,12 +504,12 @@ the units' own handshakes rather than the gated ports, because the two can diffe
 before the registers are reset.
 
 The AXI4-Lite front end accepts no transfer while the core domain is in reset. A transfer offered
-then waits and is taken normally once the synchronized core reset has been released. Because a
-ready raised on one ``clk_csr`` edge is taken on the next, the front end also reads the first of
-the two plain flops, which falls one edge ahead of the registers. It raises no ready from
-``clk`` edge 2 on, so a transfer is taken on edge 3 at the latest and never after the reset has
-reached the register file. A transfer
-that the front end has accepted and not yet answered when it sees the core in reset is
+then waits and is taken normally once the synchronized core reset has been released. A ready
+raised on one ``clk_csr`` edge can only fall on the next, two ``clk`` edges later, so the front
+end also reads the first plain flop on ``clk``, which falls after edge 1, and raises no ready
+from ``clk`` edge 2 on. A ready raised on edge 1 is still taken on edge 3, one edge before the
+register file enters reset on edge 4, and no transfer is taken once the reset has reached the
+register file. A transfer that the front end has accepted and not yet answered when it sees the core in reset is
 interrupted. The front end answers it at once, exactly once, with SLVERR (read data 0). The
 register file has lost the request with its own reset, and a request still raised when the core
 leaves reset is ignored until the front end has dropped it, so no late answer from the core can
