@@ -193,6 +193,82 @@ foreach port_name [dict keys $delayed] {
   }
 }
 
+# hold buffers at register and macro inputs
+# An endpoint inside the block that keeps less than the margin after the Vt swaps gets a buffer
+# in front of its pin, one more in each round. eco-6 missed hold at FF by 4.3 ps at raddr_in[5]
+# of u_chroma_sram_g2, on a path of RVT cells only, which no Vt swap can slow. Paths from input
+# ports were settled above. Each buffer, from either session, must leave its path the setup
+# reserve, which only the slow session reads in earnest.
+set end_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set end_prefix eco_hold_end
+set end_added 0
+for {set round 1} {$round <= 4} {incr round} {
+  set pins {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+                      -slack_max $hold_margin] {
+    set from_port 0
+    foreach pin [[$path_end path] pins] {
+      if {[dict exists $eligible [get_full_name $pin]]} {
+        set from_port 1
+        break
+      }
+    }
+    if {$from_port} {
+      continue
+    }
+    set name [get_full_name [$path_end pin]]
+    if {[$block findBTerm $name] ne "NULL"} {
+      error "eco edits: output port $name is below $hold_margin ps of hold"
+    }
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\[ \\\[ \] \\\]} $name]]
+    }
+    if {$iterm eq "NULL"} {
+      error "eco edits: no instance pin $name"
+    }
+    dict set pins $name $iterm
+  }
+  if {![dict size $pins]} {
+    break
+  }
+  dict for {pin_name iterm} $pins {
+    set index 1
+    while {[$block findInst ${end_prefix}$index] ne "NULL"} {
+      incr index
+    }
+    set name ${end_prefix}$index
+    set buffer [place_new $block $end_buffer $name [point_near $core $iterm]]
+    set net [$iterm getNet]
+    set load_net [odb::dbNet_create $block ${name}_y]
+    $iterm disconnect
+    $iterm connect $load_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $load_net
+    puts "  $pin_name: $name"
+    incr end_added
+  }
+  puts "eco edits: hold round $round, [dict size $pins] endpoints below $hold_margin ps take one more buffer"
+}
+if {[dict size $pins]} {
+  error "eco edits: [dict size $pins] endpoints still below $hold_margin ps of hold after 4 rounds"
+}
+puts "eco edits: $end_added hold buffers at endpoints"
+report_worst_slack -min -digits 1
+
+set end_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ${end_prefix}* [$inst getName]]} {
+    continue
+  }
+  incr end_buffers
+  set path_end [lindex [find_timing_paths -path_delay max -through [get_pins [$inst getName]/A]] 0]
+  if {$path_end ne "" && [sta::time_sta_ui [$path_end slack]] < $setup_floor} {
+    error "eco edits: setup through [$inst getName] falls to [sta::time_sta_ui [$path_end slack]] ps"
+  }
+}
+puts "eco edits: setup through $end_buffers endpoint hold buffers keeps $setup_floor ps"
+
 # slew
 # A net whose loads see an edge over the limit is split. A buffer or inverter gets a twin, fed
 # from its input, which takes the loads east (or north) of the median and sits at their centre.

@@ -22,12 +22,25 @@ ECO_OWN_CHECKS := floorplan slvt_share scan_shift reset_known idle_power banned 
 
 .PHONY: signoff signoff-frozen signoff-eco signoff-one own-checks $(addprefix own-,$(ECO_OWN_CHECKS))
 
-# The ECO starts from the frozen database, so the two run in turn; the ECO runs even when the
-# frozen level's sign-off fails, and the target fails if either did.
+# The ECO starts from the frozen database, so the frozen level is built first and the ECO on
+# it. The two sign-off runs, each with its own checks, then go side by side at SIDE_JOBS each,
+# with their make output in build/signoff/make_frozen.log and make_eco.log. Each runs even when
+# the other fails, and the target fails if either did.
+SIDE_JOBS ?= 7
+SUBMAKE = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory
+
 signoff:
 	@frozen=0; eco=0; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-frozen || frozen=1; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory signoff-eco || eco=1; \
+	$(SUBMAKE) $(FINAL_DB) $(FINAL_NETLIST) $(FINAL_GDS) || frozen=1; \
+	if [ $$frozen = 0 ]; then $(SUBMAKE) $(ECO_DIR)/final.odb $(ECO_DIR)/final.v $(ECO_DIR)/final.gds || eco=1; \
+	else eco=1; fi; \
+	mkdir -p build/signoff; \
+	if [ $$frozen = 0 ]; then \
+	  $(SUBMAKE) signoff-frozen SIGNOFF_JOBS=$(SIDE_JOBS) > build/signoff/make_frozen.log 2>&1 & frozen_job=$$!; fi; \
+	if [ $$eco = 0 ]; then \
+	  $(SUBMAKE) signoff-eco SIGNOFF_JOBS=$(SIDE_JOBS) > build/signoff/make_eco.log 2>&1 & eco_job=$$!; fi; \
+	if [ -n "$$frozen_job" ]; then wait $$frozen_job || frozen=1; tail -20 build/signoff/make_frozen.log; fi; \
+	if [ -n "$$eco_job" ]; then wait $$eco_job || eco=1; tail -20 build/signoff/make_eco.log; fi; \
 	echo "make signoff: affine_mc $$([ $$frozen = 0 ] && echo passed || echo failed)," \
 	  "affine_mc_eco $$([ $$eco = 0 ] && echo passed || echo failed)"; \
 	exit $$((frozen + eco))
