@@ -2398,6 +2398,30 @@ module affine_mc_tb;
     end
   end
 
+  // Register file's first clk edge in a core reset
+  localparam int REGISTER_RESET_EDGE = 4;
+
+  // The front end answers an interrupted transfer on the first clk_csr edge at which it sees the
+  // register file in reset. An SLVERR raised on the transfer's own handshake edge thus means that
+  // the transfer was taken with the register file already in reset.
+  function automatic void judge_error_edge(string label, logic [1:0] response, longint address_edge,
+                                           longint answer_edge, longint assert_edge);
+    longint raised_edge;
+    if (response != SLVERR) return;
+    if (address_edge == 0 || answer_edge == 0) begin
+      fail($sformatf("%s: SLVERR without a recorded handshake edge (%0d) or answer edge (%0d)", label, address_edge,
+                     answer_edge));
+      return;
+    end
+
+    // first seen one clk_csr cycle after the edge that raised it
+    raised_edge = answer_edge - 2;
+    if (raised_edge <= address_edge) begin
+      fail($sformatf("%s: taken with the register file in reset (handshake on reset edge %0d, SLVERR raised on %0d)",
+                     label, address_edge - assert_edge + 1, raised_edge - assert_edge + 1));
+    end
+  endfunction
+
   // Kinds: 0 read of ID, 1 write to PITCH, 2 both at once. The valid rises in cycle 5 after the
   // alignment and rst_n falls in cycle fall_cycle, so 1 to 8 offer the transfer from four cycles
   // after the fall to three before it, with the clk_csr edges on odd and on even edges of the reset.
@@ -2408,6 +2432,7 @@ module affine_mc_tb;
     logic [31:0] pitch_value;
     longint assert_edge;
     longint release_edge;
+    longint register_reset_edge;
     longint wake_edge;
     longint first_edge;
     bit writes;
@@ -2461,8 +2486,9 @@ module affine_mc_tb;
     label = $sformatf("%s offered in cycle %0d of a core reset, clk_csr on %s edges", kind_name, 5 - fall_cycle,
                       parity);
 
-    // Edges of each handshake. A ready raised before edge 2 may still be taken up to edge 3, and
-    // the transfer is then answered SLVERR; from edge 4 to edge 4 of the release none is allowed.
+    // Edges of each handshake. None may fall from the register file's first edge in reset through
+    // edge 4 of the release.
+    register_reset_edge = assert_edge + REGISTER_RESET_EDGE - 1;
     first_edge = 0;
     foreach (offer_edges[n]) begin
       string phase;
@@ -2477,7 +2503,7 @@ module affine_mc_tb;
         offer_release_counts[edge_number]++;
         if (first_edge == 0 || offer_edges[n] < first_edge) first_edge = offer_edges[n];
       end
-      if (offer_edges[n] >= assert_edge + 3 && offer_edges[n] < release_edge + 4) begin
+      if (offer_edges[n] >= register_reset_edge && offer_edges[n] < release_edge + 4) begin
         fail($sformatf("%s: %s handshake on %s edge %0d", label, offer_channels[n], phase, edge_number));
       end
     end
@@ -2495,6 +2521,7 @@ module affine_mc_tb;
     if (writes) begin
       judge_answer({label, ", write"}, write_response, 32'h0, 32'h0, write_latency, write_address_edge,
                    write_answer_edge, assert_edge, release_edge);
+      judge_error_edge({label, ", write"}, write_response, write_address_edge, write_answer_edge, assert_edge);
       if (write_response == OKAY && write_address_edge >= release_edge) begin
         shadow_write(PITCH_ADDRESS, pitch_value, 4'hF);
       end
@@ -2502,6 +2529,7 @@ module affine_mc_tb;
     if (reads) begin
       judge_answer({label, ", read"}, read_response, read_data, ID_VALUE, read_latency, read_address_edge,
                    read_answer_edge, assert_edge, release_edge);
+      judge_error_edge({label, ", read"}, read_response, read_address_edge, read_answer_edge, assert_edge);
     end
     if (writes) expect_register(PITCH_ADDRESS, shadow[PITCH_ADDRESS]);
   endtask
