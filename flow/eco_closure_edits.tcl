@@ -194,18 +194,23 @@ foreach port_name [dict keys $delayed] {
 }
 
 # hold buffers at register and macro inputs
-# An endpoint inside the block that keeps less than the margin after the Vt swaps gets a buffer
-# in front of its pin, one more in each round. eco-6 missed hold at FF by 4.3 ps at raddr_in[5]
-# of u_chroma_sram_g2, on a path of RVT cells only, which no Vt swap can slow. Paths from input
-# ports were settled above. Each buffer, from either session, must leave its path the setup
-# reserve, which only the slow session reads in earnest.
+# An endpoint inside the block that keeps less than the Vt ECO's hold margin after its swaps
+# has no cell left to slow, and gets a buffer in front of its pin, one more in each round. eco-6
+# missed hold at FF by 4.3 ps at raddr_in[5] of u_chroma_sram_g2, on a path of RVT cells only.
+# The margin is the Vt ECO's, since both read the routed extraction as sign-off does; at 5 ps,
+# the input ports' margin, about 1,400 endpoints of the clock tree stage's estimate would take
+# a buffer. A changed net loses its extraction, so the first buffer can read worse than none
+# (the driver's wire is gone from the timing) and the rounds go on from there; the routed wires
+# give that delay back. Paths from input ports were settled above. Each buffer, from either
+# session, must leave its path the setup reserve, which only the slow session reads in earnest.
+set end_margin 3
 set end_buffer [$db findMaster BUFx2_ASAP7_75t_R]
 set end_prefix eco_hold_end
 set end_added 0
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                      -slack_max $hold_margin] {
+                      -slack_max $end_margin] {
     set from_port 0
     foreach pin [[$path_end path] pins] {
       if {[dict exists $eligible [get_full_name $pin]]} {
@@ -218,7 +223,7 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     set name [get_full_name [$path_end pin]]
     if {[$block findBTerm $name] ne "NULL"} {
-      error "eco edits: output port $name is below $hold_margin ps of hold"
+      error "eco edits: output port $name is below $end_margin ps of hold"
     }
     set iterm [$block findITerm $name]
     if {$iterm eq "NULL"} {
@@ -227,12 +232,13 @@ for {set round 1} {$round <= 4} {incr round} {
     if {$iterm eq "NULL"} {
       error "eco edits: no instance pin $name"
     }
-    dict set pins $name $iterm
+    dict set pins $name [list $iterm [sta::time_sta_ui [$path_end slack]]]
   }
   if {![dict size $pins]} {
     break
   }
-  dict for {pin_name iterm} $pins {
+  dict for {pin_name entry} $pins {
+    lassign $entry iterm slack
     set index 1
     while {[$block findInst ${end_prefix}$index] ne "NULL"} {
       incr index
@@ -245,13 +251,13 @@ for {set round 1} {$round <= 4} {incr round} {
     $iterm connect $load_net
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $load_net
-    puts "  $pin_name: $name"
+    puts [format "  %s: %s (%.1f ps)" $pin_name $name $slack]
     incr end_added
   }
-  puts "eco edits: hold round $round, [dict size $pins] endpoints below $hold_margin ps take one more buffer"
+  puts "eco edits: hold round $round, [dict size $pins] endpoints below $end_margin ps take one more buffer"
 }
 if {[dict size $pins]} {
-  error "eco edits: [dict size $pins] endpoints still below $hold_margin ps of hold after 4 rounds"
+  error "eco edits: [dict size $pins] endpoints still below $end_margin ps of hold after 8 rounds"
 }
 puts "eco edits: $end_added hold buffers at endpoints"
 report_worst_slack -min -digits 1
