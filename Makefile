@@ -20,11 +20,12 @@ OPENROAD := openroad -exit -no_init -no_splash -threads $(THREADS)
 PYTHON_EXE ?= python3
 
 # A stage reruns when the content of its inputs or its settings change; a touched file alone
-# leaves it be.
+# leaves it be. The scratch file is named per shell, because make signoff's two sign-off
+# sub-makes check the same stamps at once.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo "$(STAGE_SETTINGS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ md5sum $(filter-out FORCE,$^); echo "$(STAGE_SETTINGS)"; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # A constraint that names nothing is an error, whatever the tool lets pass.
