@@ -434,12 +434,42 @@ explain the runs that changed the flow.
      - 472, 152, 1, 0 in the ECO's route; sign-off drc PASS
      - 21,174 (151,839 cells, 434 SLVT)
      - front_end_reset.rst; eco6_signoff.txt
+   * - route-7
+     - 0713725, then 2ca0293
+     - make route from an empty build folder (20:21 to 21:53), then make signoff SIGNOFF_FLAGS=--record from the saved stages: Vt ECO at SS and FF
+     - +25.0 (flow, after the swaps)
+     - 0.0
+     - 6,831 hold buffers after the tree
+     - 0
+     - 39,883 to 0 in five iterations (router), 51 min at 14 threads, 47.0 GB
+     - 148,477 cells synthesized
+     - register_file_reset.rst
+   * - eco-7
+     - 9e9ba12 (RTL of 0713725)
+     - route-7 with the routed ECO (76 hold buffers on inputs, 13 at six macro inputs, two slew splits, 166 nets routed again); GDS; make signoff: SIGNOFF FAIL (27 pass, clocks fails on port skew at SS, 51.8 ps against 50), own checks pass
+     - +25.0
+     - 0.0
+     - +3.3 (FF), +5.8 (SS); +3.3 in shift at FF
+     - 0
+     - 283, 69, 0 in the ECO's route; sign-off drc PASS
+     - 21,237 (152,546 cells, 486 SLVT)
+     - register_file_reset.rst; eco7_signoff.txt
+   * - kit-4
+     - 9e9ba12 (RTL of 0713725)
+     - kit-update ECO on eco-7 (168 AOI221x1 replaced, 997 nets routed again, 178 setup swaps, one slew swap); GDS; make signoff, beside eco-7's: SIGNOFF PASS (29 checks) for affine_mc_eco; own checks pass
+     - +25.0
+     - 0.0
+     - +3.8 (FF), +8.9 (SS); +3.8 in shift at FF
+     - 0
+     - 1,282 to 0 in the ECO's route; sign-off drc PASS
+     - 21,240 (152,714 cells, 668 SLVT)
+     - register_file_reset.rst; kit4_signoff.txt
 
-The picture ``route.png`` is the GDS of eco-5 (M3 to M7 of the top cell) and ``eco_kit.png``
-that of kit-3, both drawn by ``scripts/gds_image.py`` (``make pictures``); release 1.0's
-pictures of eco-3 and kit-1 are in the history of those files. eco-2 swapped Vt only and had
-route-3's wires. ``signoff.csv`` is generated: ``signoff run --record`` wrote its rows in the sign-off of eco-5
-(``affine_mc``) and of kit-3 (``affine_mc_eco``), and later runs' ``record`` check holds their
+The picture ``route.png`` is the GDS of eco-7 (M3 to M7 of the top cell) and ``eco_kit.png``
+that of kit-4, both drawn by ``scripts/gds_image.py`` (``make pictures``); earlier pictures
+are in the history of those files. eco-2 swapped Vt only and had route-3's wires.
+``signoff.csv`` is generated: ``signoff run --record`` wrote its rows in the sign-off of eco-7
+(``affine_mc``) and of kit-4 (``affine_mc_eco``), and later runs' ``record`` check holds their
 main figures to it within 2%.
 The picture ``place.png`` is the placement of place-4, drawn by ``scripts/layout_image.py``
 from the object list that the placement stage writes. Each unit has its own colour, the macros

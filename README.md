@@ -10,55 +10,48 @@ level on ASAP7 at 1.0 GHz with nine `fakeregfile_128x64` macros.
 
 ![Routed design](runs/route.png)
 
-The picture is the GDS of eco-5, the signed-off frozen design on the wider core
-(`runs/README.rst`), drawn by `scripts/gds_image.py` (`make pictures`): wires and straps on M3
-to M7 of the top cell, with M2 and the M8/M9 mesh left out. The macro row lies along the north
-edge. `runs/eco_kit.png` is the same view of the kit-update ECO kit-3.
+The picture is the GDS of eco-7, the frozen design of the current RTL (`runs/README.rst`),
+drawn by `scripts/gds_image.py` (`make pictures`): wires and straps on M3 to M7 of the top
+cell, with M2 and the M8/M9 mesh left out. The macro row lies along the north edge.
+`runs/eco_kit.png` is the same view of the kit-update ECO kit-4.
 
 ## Targets and results
 
-The RTL changed at commit 33862a2, which makes the AXI4-Lite front end read the core reset one
-flop early (`runs/front_end_reset.rst`). Its first layout, eco-6, is not signed off: one hold
-miss of 4.3 ps at FF stays open (section Status). The table below is therefore the last
-signed-off state, which is of the RTL before that commit.
+The figures are those of the current RTL (commit 0713725), from one `make signoff
+SIGNOFF_FLAGS=--record` on commit 9e9ba12 that signed off both levels side by side on the
+databases built from synthesis on commits 0713725 (through the detailed route) and 2ca0293
+(`runs/register_file_reset.rst`). The frozen design eco-7 gives SIGNOFF FAIL on one item,
+port skew at SS, 51.8 ps against 50 (`runs/eco7_signoff.txt`). The kit-update ECO kit-4 on
+that database gives SIGNOFF PASS (`runs/kit4_signoff.txt`). The own checks of both levels
+pass.
 
-The table gives the figures of the frozen design eco-5 and of its kit-update ECO kit-3, both on
-the wider core, built from an empty build folder (RTL of commit 0f87251): eco-5 on commits
-b5b267a to 0b0e526 and kit-3 on commit 8b07fd9. `signoff run signoff/affine_mc.toml --record`
-gave SIGNOFF PASS for eco-5 (`runs/eco5_signoff.txt`), and `make signoff-eco
-SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for kit-3 (`runs/kit3_signoff.txt`); the own checks
-of both levels pass. clean-3, one `make signoff` on a clean clone of commit 02df41f with an
-empty build folder, rebuilt both levels to the same databases and figures, and gave SIGNOFF
-PASS for both with every own check passing (`runs/clean3_signoff.txt`). Release 1.0's
-figures, on the narrower core, are in section Release 1.0 and `runs/README.rst`.
-
-| Target (specification) | Limit | Frozen design (eco-5) | Kit-update ECO (kit-3) | Status |
+| Target (specification) | Limit | Frozen design (eco-7) | Kit-update ECO (kit-4) | Status |
 |---|---|---|---|---|
 | Throughput on hits, all-hit uni and bi workload | at most 6.0 cycles per subblock-direction | 5.0 | same RTL | met |
 | Uni hit latency, command to first beat | at most 28 cycles | 26 | same RTL | met |
 | Miss streaming at 128 cycles of fabric latency | at most 8 cycles per subblock-direction | 7.375 (stream), 7.156 (128x128 bi unit) | same RTL | met |
 | Every beat against the reference model | all runs | 12 runs, 0 mismatches | same RTL | met |
-| Line and branch coverage | at least 90% | 100% of lines, 99.885% of branches | same RTL | met, checked in CI |
+| Line and branch coverage | at least 90% | 100% of lines, 99.886% of branches | same RTL | met, checked in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | same RTL | met; three survivors, see below |
-| Synthesized cells | sign-off ceiling 153,000 (estimate 51,000) | 148,370 (133,526 without buffers and ties) | 151,679 in the frozen layout netlist, which stands for synthesis (134,093 without buffers and ties) | met; 2.9 times the estimate |
+| Synthesized cells | sign-off ceiling 153,000 (estimate 51,000) | 148,423 (133,534 without buffers and ties) | 152,546 in the frozen layout netlist, which stands for synthesis (134,171 without buffers and ties) | met; 2.9 times the estimate |
 | Outline | die at most 40,670 um2, 1.6:1 | die 253.584 x 160.380 um (40,670 um2), core 252.720 x 158.760 um (1.592:1) | kept | met |
-| Starting utilization | 53% | 53.18% of the core | same floorplan | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | no failing endpoint | +25.3 ps (func), +5,443 ps (shift) | +26.0 ps (func), +5,431 ps (shift) | met |
-| Hold at every corner | no failing endpoint | +9.3 / +10.2 / +3.1 ps at SS / TT / FF (func); +11.6 / +9.5 / +3.1 ps (shift) | +10.8 / +11.2 / +4.5 ps (func); +14.1 / +11.6 / +4.5 ps (shift) | met |
-| Setup reserve for the kit update | at least 20 ps at SS | +25.3 ps | used: +26.0 ps left after 56 setup swaps | met |
-| Registers on port paths | within 50 ps of the mean clock arrival | 37.0 ps at SS | 38.9 ps at SS | met |
-| Clock pin slew | at most 60 ps at TT | 29.1 ps | 30.2 ps | met |
-| SLVT share | at most 25% of cells | 393 of 151,679 cells (0.26%) | 451 of 151,805 cells (0.30%) | met |
-| Electrical (slew, capacitance) | Liberty and SDC limits | 0 pins over; worst slew 309 ps against 320 | 0 pins over; worst slew 310 ps against 320 | met |
+| Starting utilization | 53% | 53.22% of the core | same floorplan | met |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | no failing endpoint | +25.0 ps (func), +5,486 ps (shift) | +25.0 ps (func), +5,478 ps (shift) | met |
+| Hold at every corner | no failing endpoint | +5.8 / +6.5 / +3.3 ps at SS / TT / FF (func); +5.6 / +6.3 / +3.3 ps (shift) | +8.9 / +8.8 / +3.8 ps (func); +9.0 / +9.0 / +3.8 ps (shift) | met |
+| Setup reserve for the kit update | at least 20 ps at SS | +25.0 ps | used: +25.0 ps left after 178 setup swaps | met |
+| Registers on port paths | within 50 ps of the mean clock arrival | 51.8 ps at SS (9 of 1,130 over); 38.8 ps at TT, 30.7 ps at FF | 48.2 ps at SS | missed by 1.8 ps in the frozen design, met in the ECO |
+| Clock pin slew | at most 60 ps at TT | 31.8 ps | 32.8 ps | met |
+| SLVT share | at most 25% of cells | 486 of 152,546 cells (0.32%) | 668 of 152,714 cells (0.44%) | met |
+| Electrical (slew, capacitance) | Liberty and SDC limits | 0 pins over; worst slew 301 ps against 320 | 0 pins over; worst slew 307 ps against 320 | met |
 | Routing | no overflow, no router marker | 0 opens, 0 violations, 0 shorts | 0 opens, 0 violations, 0 shorts | met |
-| Scan shift through 16 chains | every chain shifts | 16 chains of 1,264 to 1,265 flops, all 20,233 scan flops | 16 chains, all 20,233 scan flops | met |
+| Scan shift through 16 chains | every chain shifts | 16 chains of 1,264 to 1,265 flops, all 20,234 scan flops | 16 chains, all 20,234 scan flops | met |
 | Four-state reset | no control output unknown after reset | 10 of 10 known | 10 of 10 known | met |
 | Static IR drop | at most 2.5% per rail | 1.43% (VDD), 1.42% (VSS) | 1.43% (VDD), 1.42% (VSS) | met |
-| Power at SS under the workload | sign-off | 71.95 mW | 72.30 mW | met |
-| Idle power | at most 15% of cell power under the workload, at SS | 4.7% (2.870 mW idle over 60.715 mW busy, standard cells) | 4.7% (2.877 mW over 61.197 mW) | met |
+| Power at SS under the workload | sign-off | 72.10 mW | 72.47 mW | met |
+| Idle power | at most 15% of cell power under the workload, at SS | 4.7% (2.885 mW idle over 60.916 mW busy, standard cells) | 4.7% (2.904 mW over 61.419 mW) | met |
 | LVS, DRC, equivalence, crossings, grid, macros, placement, gate-level simulation, SDC | sign-off | PASS (gatesim 24 of 24) | PASS (gatesim 24 of 24) | met |
-| Final netlist against the RTL | sign-off `rtl` | PASS; 20,272 of 20,355 registers proved, the rest on random runs | PASS; 20,270 of 20,355 registers proved | met |
-| Banned cells (kit update) | none | 126 AOI221x1 (the ECO's input) | 0 of 151,814 instances | met in the ECO |
+| Final netlist against the RTL | sign-off `rtl` | PASS; 20,265 of 20,356 registers proved, the rest on random runs | PASS; 20,261 of 20,356 registers proved | met |
+| Banned cells (kit update) | none | 168 AOI221x1 (the ECO's input) | 0 of 152,723 instances | met in the ECO |
 | Ports, pins, pin order, outline kept by the ECO | sign-off `[frozen]` | | 0 changes to ports, pins, pin order and outline | met |
 
 ## Status
@@ -69,27 +62,31 @@ self-checking top-level bench (twelve runs, written from the specification indep
 the RTL) matches every output beat with the reference model. The Murphi models of the tile
 protocol pass, and eleven deliberately broken variants each fail (`make model`, outside CI).
 
-Current RTL (commit 33862a2), run eco-6 (`runs/front_end_reset.rst`):
+Current RTL (commit 0713725), runs route-7, eco-7 and kit-4 (`runs/register_file_reset.rst`):
 
-- The frozen level was rebuilt from synthesis on commit 845af8b, with the same flow,
-  constraints and floorplan. `signoff run signoff/affine_mc.toml --record` on eco-6 gives SIGNOFF FAIL
-  with one failing check, `slack`: hold at FF misses by 4.3 ps in both modes on one endpoint,
-  a read address of the chroma macro `u_chroma_sram_g2`. It stands in `signoff/pending`.
-  Every other check passes (excerpt `runs/eco6_signoff.txt`), and so do the own
-  checks of the frozen level: floorplan (53.19%), SLVT share (434 of 151,839 cells, 0.29%),
-  scan shift through all 16 chains, four-state reset (10 of 10) and idle power (2.874 mW
-  over 60.781 mW, 4.7%).
-- The kit-update ECO has not been run on eco-6, so `affine_mc_eco` of the current RTL is
-  neither built nor signed off. kit-3 below is the ECO of the previous RTL.
-- The bench's csr_resets run now also offers 24 AXI4-Lite transfers around a core reset
-  and passes on the current RTL; as a run of its own it failed on the previous RTL.
-- CI's sign-off call now includes mutants: 6 min 59 s for lock, design, bench, coverage and
-  mutants at eight jobs on this machine, with 28 of 30 and 19 of 20 caught. The whole CI
-  entry (`.ci/run` on a clean clone of commit 5658f09, empty HOME) passed in 1,693 s on this
-  machine, over the aim of about 20 minutes, and stands in `signoff/pending` as `ci_time`.
-  CI took 747 s on its own machine before the mutants joined it.
+- Both levels were built from synthesis with an empty build folder: `make route` on commit
+  0713725, then `make signoff SIGNOFF_FLAGS=--record`, which went on from the saved stages and,
+  after a stamp race between its two sign-off sub-makes was mended (commit 9e9ba12), signed off
+  both levels side by side on commit 9e9ba12. The flow, constraints and floorplan are those of
+  eco-5 and eco-6, with two additions: the routed ECO now puts hold buffers in front of
+  register and macro inputs that its Vt swaps cannot slow (13 at six chroma macro read
+  addresses, worst hold at FF +3.3 ps), and `make signoff` runs the two sign-offs side by side.
+- `affine_mc_eco` (kit-4) gives SIGNOFF PASS with 29 checks (the rest not applicable), and its
+  own checks pass, with no banned cell left. The frozen check finds no change to ports, pins,
+  pin order or outline, and counts 168 cells added, 339 resized, 168 moved and 1,753 nets
+  routed again.
+- `affine_mc` (eco-7) gives SIGNOFF FAIL: 27 checks pass and `clocks` fails on port skew at SS,
+  51.8 ps against 50, on the nine free-running registers of the top (`units_in_flight`, the
+  core reset synchronizer and `core_reset_stages[1]`), which the tree hung behind a chain of
+  LVT delay buffers. It stands in `signoff/pending`. Every own check of eco-7 passes.
+- The bench's csr_resets run offers 24 AXI4-Lite transfers around a core reset; it fails on
+  the RTL of commit 33862a2 (three transfers taken on edge 3 with the register file in reset) and
+  passes on the current one. `signoff run --only lock,design,bench,coverage,mutants` passes
+  on commit 3f96a7c, with 28 of 30 and 19 of 20 mutants caught.
+- CI with mutants took 1,907 s on its own machine, over the aim of about 20 minutes; it stands
+  in `signoff/pending` as `ci_time`.
 
-Closed on the previous RTL and the wider core (commits b5b267a to 02df41f; runs route-5, eco-5, kit-2, kit-3,
+Closed on the RTL of commit 0f87251 and the wider core (commits b5b267a to 02df41f; runs route-5, eco-5, kit-2, kit-3,
 release-4, release-5, views-1 and clean-3 in `runs/README.rst`, records in
 `runs/core_widening.rst` and `runs/clean_rebuild.rst`):
 
@@ -131,14 +128,13 @@ release-4, release-5, views-1 and clean-3 in `runs/README.rst`, records in
 
 Open and weak points:
 
-- eco-6 misses hold at FF by 4.3 ps on one chroma macro input, in both modes. Every cell on
-  the path is RVT already, so the fix is one more hold buffer by a routed ECO round, after
-  which the kit-update ECO and both sign-offs run again.
+- eco-7 misses port skew at SS by 1.8 ps (above). The hand-off views of eco-7 and kit-4 were
+  not written, and the release bars were not run on them.
 
-- Hold at FF is thin in eco-5 and kit-3: +3.1 ps in both modes, on a read address of a chroma macro. The
-  closure edits aim at 5 ps on input ports only.
+- Hold at FF is thin in eco-7 and kit-4: +3.3 and +3.8 ps in both modes. The closure edits aim
+  at 5 ps on input ports and at 3 ps, the Vt ECO's margin, at register and macro inputs.
 - The `rtl` check of sign-off failed once on release 1.0's ECO database (release-2, section
-  Release 1.0) and passed in every other run on that database and on eco-5 and kit-3 (clean-3 among them); the cause of that
+  Release 1.0) and passed in every other run on that database and on eco-5, kit-3, eco-7 and kit-4 (clean-3 among them); the cause of that
   one failure is not known.
 - The stages before routing still read the constraints before any parasitics; the routed
   sessions choose the port reference again.
@@ -153,16 +149,19 @@ Open and weak points:
   stage empty and the next row ready. No run reaches that state, and `bipred_avg` is proved to
   refuse only row 0 of a uni subblock or row 1 of a list-1 subblock; the rest of the
   unreachability argument is not proved.
-- A transfer whose ready was raised on `clk` edge 1 of a core reset is still taken on edge 3,
-  the edge on which the register file enters reset, and is answered SLVERR.
 - Bench: the race that the reset fix removes cannot be shown in simulation and rests on the
   structure that sign-off's crossings check reads. The bench's standing check on AXI4-Lite
   handshakes during a core reset allows one up to the third `clk_csr` edge, and only the 24
   core-reset offers of the csr_resets run hold the tighter bound. Those offers start at most
   four cycles after the fall of `rst_n`, hold the reset for nine cycles, change `rst_n` well
   clear of a clock edge and use only `ID` and `PITCH` with full strobes, with the answer
-  channels always ready. The bench does not read the tiles' pin
-  counts, which the specification bounds at 62 of 63 (design review, finding 16).
+  channels always ready. The bench sees only the ports, so it cannot read the edge on which
+  the register file enters a core reset: it takes edge 4 from the specification, and judges a
+  transfer taken later by its SLVERR being raised on the handshake edge itself. A design that
+  reset the register file on edge 5, or raised that SLVERR a cycle late, would pass it. A
+  write is judged by its address handshake, which the front end takes together with the
+  data. The bench does not read the tiles' pin counts, which the specification bounds at 62
+  of 63 (design review, finding 16).
   `test=lone_cu` holds the pace after a stall to its read bound of 5n - 3 cycles, with no
   margin.
 - The size is 2.9 times the estimate; leaf clock gates on the large register groups are not in
@@ -210,13 +209,16 @@ Status. Later commits widen the core to meet 53%, and eco-5 and kit-3 close both
 
 The RTL was frozen at commit 21745ce with the outline that it fixes: a die of 253.584 x 160.380
 um around a core of 249.264 x 156.060 um (1.597:1, 53.0% at the floorplan). After the freeze an
-RTL change needs a reason from a report, a review finding or a failing test. One change has
-Two changes have been made since. Commit 0f87251 deepens the luma and chroma queues from 32 and 8
-entries to 48 and 12, because the miss-streaming goal failed (8.53 and 8.49 against 8), with a
-fresh reading of the change in the design review (finding 16). Commit 33862a2 makes the
-AXI4-Lite front end read the core reset one flop early, because a transfer offered as a core
-reset began was taken one edge after the register file had entered reset and answered SLVERR
-(`runs/front_end_reset.rst`). The bench changes since the freeze add checks.
+RTL change needs a reason from a report, a review finding or a failing test. Three changes
+have been made since. Commit 0f87251 deepens the luma and chroma queues from 32 and 8 entries
+to 48 and 12, because the miss-streaming goal failed (8.53 and 8.49 against 8), with a fresh
+reading of the change in the design review (finding 16). Commit 33862a2 makes the AXI4-Lite
+front end read the core reset one flop early, because a transfer offered as a core reset began
+was taken one edge after the register file had entered reset and answered SLVERR
+(`runs/front_end_reset.rst`). Commit 0713725 puts the register file into a core reset one
+`clk` edge after the other registers, because a ready raised on edge 1 was still taken on
+edge 3, the register file's first edge in reset (`runs/register_file_reset.rst`). The bench
+changes since the freeze add checks.
 
 ## Layout of the repository
 
@@ -248,7 +250,7 @@ under `$FLOW_HOME/platforms/asap7`, and Debian's `rumur` for `make model`.
 | `make test` | the CI checks: `signoff run signoff/affine_mc.toml --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database and the floorplan and scan check |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `global_route`, `route`, `eco`, `eco-route`, `final`, `gds` | the flow stages, each saving a database under `build/flow/` (the Vt ECO saves lists of swaps; the routed ECO, `flow/eco_route.mk`, applies them to the routed database, edits at FF and then SS, and routes the changed nets); a stage reruns when the content of its inputs changes; OpenROAD runs with `THREADS` (8) threads, the detailed route with `ROUTE_THREADS` (14) and the routed ECO's detailed route with `ECO_ROUTE_THREADS` (14), each alone on the machine (about 47 GB) |
 | `make views` | the hand-off views in `build/flow/views/`: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC |
-| `make signoff` | both levels in turn: the frozen design (`make signoff-frozen`: the whole `signoff run` of `affine_mc` and then the project's own checks) and the kit-update ECO (`make signoff-eco`); it fails if either does |
+| `make signoff` | both levels: it builds the frozen design and the kit-update ECO on it, then runs their sign-offs side by side at 7 jobs each (`make signoff-frozen`: the whole `signoff run` of `affine_mc` and then the project's own checks; `make signoff-eco` the same for `affine_mc_eco`), with make's output in `build/signoff/make_frozen.log` and `make_eco.log`; it fails if either does |
 | `make signoff-eco` | the kit-update ECO alone (`affine_mc_eco`), with two more own checks: no banned cell, and the changed instances from sign-off's frozen check |
 | `signoff run signoff/NAME.toml --release -j N --out build/signoff/release-NAME` | the release bars on a level that `make signoff` has built, NAME `affine_mc` or `affine_mc_eco`, each into its own folder (section Release 1.0) |
 | `make clock-report-STAGE` | clock latency and skew of a stage's database at each corner |
