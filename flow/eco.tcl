@@ -184,7 +184,100 @@ proc repair_hold_by_vt {margin setup_floor} {
 read_routed_parasitics $flow_dir/${target}_before.spef
 report_state "start"
 
+# Registers of port paths, by their clock pins: the ends of timed paths from the inputs and the
+# starts of timed paths to the outputs.
+proc port_register_clock_pins {latencies} {
+  set clock_pins {}
+  dict for {pin corners} $latencies {
+    dict set clock_pins [get_full_name [$pin instance]] $pin
+  }
+  set found {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+                      -group_path_count 100000 -endpoint_path_count 1] {
+    set name [get_full_name [[$path_end pin] instance]]
+    if {[dict exists $clock_pins $name]} {
+      dict set found $name [dict get $clock_pins $name]
+    }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    set name [get_full_name [[lindex [[$path_end path] pins] 0] instance]]
+    if {[dict exists $clock_pins $name]} {
+      dict set found $name [dict get $clock_pins $name]
+    }
+  }
+  return $found
+}
+
+# buffers and inverters of a clock pin's tree path, leaf first, up to a gate or the port
+proc clock_path_cells {clock_pin} {
+  set cells {}
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  while {1} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} {
+      break
+    }
+  }
+  return $cells
+}
+
+# The latest port register against the mean, in ps: {offset name clock_pin}.
+proc latest_port_register {} {
+  lassign [::clock_arrival::measure clk] name latencies means
+  set mean [lindex [dict values $means] 0]
+  set latest {}
+  dict for {register clock_pin} [port_register_clock_pins $latencies] {
+    set offset [expr {([lindex [dict values [dict get $latencies $clock_pin]] 0] - $mean) * 1e12}]
+    if {![llength $latest] || $offset > [lindex $latest 0]} {
+      set latest [list $offset $register $clock_pin]
+    }
+  }
+  return $latest
+}
+
 if {$corner eq "slow"} {
+  # port registers
+  # A register on a port path may lie at most 50 ps from the mean clock arrival, from which the
+  # port budgets count (specification). route-7's tree hung the free-running registers of the
+  # top, the reset synchronizers, core_reset_stages and units_in_flight, behind a chain of delay
+  # buffers, 51.8 ps after the mean at SS. While the latest port register lies more than the
+  # aim after the mean, the cell of its clock path nearest the leaf that is not SLVT takes SLVT.
+  # This runs ahead of the setup repair, which then sees the earlier capture.
+  set port_skew_aim 40
+  for {set step 1} {$step <= 30} {incr step} {
+    lassign [latest_port_register] offset register clock_pin
+    if {$offset <= $port_skew_aim} {
+      break
+    }
+    set swapped 0
+    foreach inst [clock_path_cells $clock_pin] {
+      set twin [vt_twin [$inst getMaster] SL]
+      if {$twin ne "NULL" && [vt_of [$inst getMaster]] ne "SL"} {
+        puts [format "eco: %s lies %.1f ps after the mean; %s goes from %s to %s" $register $offset \
+                [$inst getName] [[$inst getMaster] getName] [$twin getName]]
+        $inst swapMaster $twin
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} {
+      puts [format "eco: %s lies %.1f ps after the mean, with no clock cell left to swap" $register $offset]
+      break
+    }
+  }
+  lassign [latest_port_register] offset register clock_pin
+  puts [format "eco: latest port register %s, %.1f ps after the mean" $register $offset]
+
   repair_setup_by_vt $setup_margin
   report_state "after setup repair"
 
