@@ -464,12 +464,32 @@ explain the runs that changed the flow.
      - 1,282 to 0 in the ECO's route; sign-off drc PASS
      - 21,240 (152,714 cells, 668 SLVT)
      - register_file_reset.rst; kit4_signoff.txt
+   * - eco-8
+     - faa122f (RTL of 0713725)
+     - route-7's saved stages in a second checkout; Vt ECO with the port-register swaps (seven clock buffers to SLVT), routed ECO (74 hold buffers on inputs, 13 at six macro inputs, 162 nets routed again); GDS; make signoff --record: SIGNOFF PASS (28 checks), own checks pass
+     - +25.0
+     - 0.0
+     - +3.3 (FF), +5.7 (SS); +3.3 in shift at FF
+     - 0
+     - 274, 68, 0 in the ECO's route; sign-off drc PASS
+     - 21,237 (152,544 cells, 493 SLVT)
+     - register_file_reset.rst; eco8_signoff.txt
+   * - kit-5
+     - faa122f (RTL of 0713725)
+     - kit-update ECO on eco-8 (168 AOI221x1 replaced, 997 nets routed again, two port-register swaps, 180 setup swaps, one slew swap); GDS; make signoff, beside eco-8's: SIGNOFF PASS (29 checks) for affine_mc_eco; own checks pass
+     - +25.0
+     - 0.0
+     - +3.8 (FF), +9.5 (SS); +3.8 in shift at FF
+     - 0
+     - 1,283 to 0 in the ECO's route; sign-off drc PASS
+     - 21,239 (152,712 cells, 679 SLVT)
+     - register_file_reset.rst; kit5_signoff.txt
 
-The picture ``route.png`` is the GDS of eco-7 (M3 to M7 of the top cell) and ``eco_kit.png``
-that of kit-4, both drawn by ``scripts/gds_image.py`` (``make pictures``); earlier pictures
+The picture ``route.png`` is the GDS of eco-8 (M3 to M7 of the top cell) and ``eco_kit.png``
+that of kit-5, both drawn by ``scripts/gds_image.py`` (``make pictures``); earlier pictures
 are in the history of those files. eco-2 swapped Vt only and had route-3's wires.
-``signoff.csv`` is generated: ``signoff run --record`` wrote its rows in the sign-off of eco-7
-(``affine_mc``) and of kit-4 (``affine_mc_eco``), and later runs' ``record`` check holds their
+``signoff.csv`` is generated: ``signoff run --record`` wrote its rows in the sign-off of eco-8
+(``affine_mc``) and of kit-5 (``affine_mc_eco``), and later runs' ``record`` check holds their
 main figures to it within 2%.
 The picture ``place.png`` is the placement of place-4, drawn by ``scripts/layout_image.py``
 from the object list that the placement stage writes. Each unit has its own colour, the macros

@@ -1,6 +1,6 @@
-=============================================
-Register file reset: route-7, eco-7 and kit-4
-=============================================
+===========================================================
+Register file reset: route-7, eco-7, kit-4, eco-8 and kit-5
+===========================================================
 
 The fault
 =========
@@ -144,8 +144,68 @@ own checks: utilization, SLVT cells               53.22%, 486           53.22%, 
 own checks: idle power ratio                      4.7%                  4.7%
 ================================================  ====================  ====================
 
+Port skew: eco-8 and kit-5
+==========================
+
+The Vt ECO's session at SS now measures the port registers before its setup repair, with the
+mean clock arrival that the SDC's port budgets use. While the latest lies more than 40 ps after
+the mean, the cell of its clock path nearest the leaf that is not SLVT takes SLVT (commit
+faa122f). On route-7's database it swapped seven of the chain's eight buffers::
+
+    eco: units_in_flight[4]$_SDFFE_PN0P_ lies 52.2 ps after the mean; clkbuf_1_0__f_clk_regs goes from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+    ...
+    eco: units_in_flight[4]$_SDFFE_PN0P_ lies 40.5 ps after the mean; delaybuf_57_clk goes from BUFx12f_ASAP7_75t_L to BUFx12f_ASAP7_75t_SL
+    eco: latest port register u_ref_fetch.u_fill.capture_sample[51]$_DFF_P_, 40.0 ps after the mean
+
+Each swap gains about 2.3 ps at SS. The change touches no stage before the Vt ECO, so eco-8 went
+on from route-7's saved stages. These were copied into a second checkout, with the flow of
+faa122f and a build folder of its own, and ``make signoff SIGNOFF_FLAGS=--record`` ran there
+from 00:18. The run ended with both sign-offs side by side from 01:39.
+
+=============================================  ====================  ====================
+Flow figure                                    eco-7 / kit-4         eco-8 / kit-5
+=============================================  ====================  ====================
+port skew swaps at SS, latest port register    none, 52.2 ps         7, 40.0 ps
+Vt ECO at FF: hold swaps                       149                   148
+routed ECO: hold buffers on inputs, endpoints  76, 13                74, 13
+routed ECO: nets routed, markers               166; 283, 69, 0       162; 274, 68, 0
+final database: setup and hold at SS           +25.0, +5.8 ps        +25.0, +5.7 ps
+flow's routed hold at FF, func and shift       +3.3, +16.6 ps        +3.3, +16.6 ps
+kit ECO: port skew swaps, setup swaps          (none), 178           2, 180
+kit ECO: markers after the sweep and repairs   1,282 to 0            1,283, 363, 10, 6, 5,
+                                                                     5, 0
+=============================================  ====================  ====================
+
+Both sign-offs ran side by side from 01:39 to 02:49, and ``make signoff`` ended with
+"affine_mc passed, affine_mc_eco passed". eco-8 gives SIGNOFF PASS with 28 checks
+(``eco8_signoff.txt``) and kit-5 SIGNOFF PASS with 29 (``kit5_signoff.txt``). Every own check of
+both levels passes, and ``signoff/pending`` keeps only ``ci_time``::
+
+    pass port_skew/func/SS/clk: 0.039788 ns (at most 0.05), u_ref_fetch.u_fill.capture_sample[51]$_DFF_P_/CLK at 0.3598, mean 0.32; 0 of 1130 port registers over
+
+================================================  ====================  ====================
+Sign-off figure                                   eco-8                 kit-5
+================================================  ====================  ====================
+setup at SS, func                                 +25.0 ps              +25.0 ps
+hold at SS / TT / FF, func                        +5.7 / +6.6 / +3.3    +9.5 / +9.0 / +3.8
+                                                  ps                    ps
+hold at FF, shift                                 +3.3 ps               +3.8 ps
+port skew at SS, func (clk)                       39.8 ps               35.6 ps
+clock pin slew at TT                              31.8 ps               32.8 ps
+worst data slew, against 320 ps                   301 ps                307 ps
+static IR drop, VDD                               1.43%                 1.43%
+power at SS under the workload                    72.12 mW              72.49 mW
+cell area                                         21,237 um2            21,239 um2
+rtl: registers proved                             20,265 of 20,356      20,261 of 20,356
+own checks: utilization, SLVT cells               53.22%, 493           53.22%, 679
+own checks: idle power ratio                      4.8%                  4.8%
+================================================  ====================  ====================
+
 Not run
 =======
 
-- The hand-off views of eco-7 and kit-4 (``make views``, ``make eco-views``).
+- The hand-off views of eco-8 and kit-5 (``make views``, ``make eco-views``).
 - The release bars (``signoff run --release``) on either level.
+- One ``make signoff`` from a clean checkout in a single command. eco-8's stages up to the
+  detailed route come from ``make route`` on commit 0713725, and the run went on from there
+  in a second checkout, on stages that no change since has touched.

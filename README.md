@@ -10,22 +10,20 @@ level on ASAP7 at 1.0 GHz with nine `fakeregfile_128x64` macros.
 
 ![Routed design](runs/route.png)
 
-The picture is the GDS of eco-7, the frozen design of the current RTL (`runs/README.rst`),
+The picture is the GDS of eco-8, the signed-off frozen design of the current RTL (`runs/README.rst`),
 drawn by `scripts/gds_image.py` (`make pictures`): wires and straps on M3 to M7 of the top
 cell, with M2 and the M8/M9 mesh left out. The macro row lies along the north edge.
-`runs/eco_kit.png` is the same view of the kit-update ECO kit-4.
+`runs/eco_kit.png` is the same view of the kit-update ECO kit-5.
 
 ## Targets and results
 
-The figures are those of the current RTL (commit 0713725), from one `make signoff
-SIGNOFF_FLAGS=--record` on commit 9e9ba12 that signed off both levels side by side on the
-databases built from synthesis on commits 0713725 (through the detailed route) and 2ca0293
-(`runs/register_file_reset.rst`). The frozen design eco-7 gives SIGNOFF FAIL on one item,
-port skew at SS, 51.8 ps against 50 (`runs/eco7_signoff.txt`). The kit-update ECO kit-4 on
-that database gives SIGNOFF PASS (`runs/kit4_signoff.txt`). The own checks of both levels
-pass.
+The figures are those of the current RTL (commit 0713725) and the flow of commit faa122f.
+`make signoff SIGNOFF_FLAGS=--record` built the frozen design eco-8 from route-7's saved stages
+(synthesis to detailed route on commit 0713725) and the kit-update ECO kit-5 on it, and signed
+off both levels side by side (`runs/register_file_reset.rst`). Both give SIGNOFF PASS
+(`runs/eco8_signoff.txt`, `runs/kit5_signoff.txt`), and the own checks of both levels pass.
 
-| Target (specification) | Limit | Frozen design (eco-7) | Kit-update ECO (kit-4) | Status |
+| Target (specification) | Limit | Frozen design (eco-8) | Kit-update ECO (kit-5) | Status |
 |---|---|---|---|---|
 | Throughput on hits, all-hit uni and bi workload | at most 6.0 cycles per subblock-direction | 5.0 | same RTL | met |
 | Uni hit latency, command to first beat | at most 28 cycles | 26 | same RTL | met |
@@ -33,25 +31,25 @@ pass.
 | Every beat against the reference model | all runs | 12 runs, 0 mismatches | same RTL | met |
 | Line and branch coverage | at least 90% | 100% of lines, 99.886% of branches | same RTL | met, checked in CI |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | same RTL | met; three survivors, see below |
-| Synthesized cells | sign-off ceiling 153,000 (estimate 51,000) | 148,423 (133,534 without buffers and ties) | 152,546 in the frozen layout netlist, which stands for synthesis (134,171 without buffers and ties) | met; 2.9 times the estimate |
+| Synthesized cells | sign-off ceiling 153,000 (estimate 51,000) | 148,423 (133,534 without buffers and ties) | 152,544 in the frozen layout netlist, which stands for synthesis (134,171 without buffers and ties) | met; 2.9 times the estimate |
 | Outline | die at most 40,670 um2, 1.6:1 | die 253.584 x 160.380 um (40,670 um2), core 252.720 x 158.760 um (1.592:1) | kept | met |
 | Starting utilization | 53% | 53.22% of the core | same floorplan | met |
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | no failing endpoint | +25.0 ps (func), +5,486 ps (shift) | +25.0 ps (func), +5,478 ps (shift) | met |
-| Hold at every corner | no failing endpoint | +5.8 / +6.5 / +3.3 ps at SS / TT / FF (func); +5.6 / +6.3 / +3.3 ps (shift) | +8.9 / +8.8 / +3.8 ps (func); +9.0 / +9.0 / +3.8 ps (shift) | met |
-| Setup reserve for the kit update | at least 20 ps at SS | +25.0 ps | used: +25.0 ps left after 178 setup swaps | met |
-| Registers on port paths | within 50 ps of the mean clock arrival | 51.8 ps at SS (9 of 1,130 over); 38.8 ps at TT, 30.7 ps at FF | 48.2 ps at SS | missed by 1.8 ps in the frozen design, met in the ECO |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps uncertainty | no failing endpoint | +25.0 ps (func), +5,485 ps (shift) | +25.0 ps (func), +5,477 ps (shift) | met |
+| Hold at every corner | no failing endpoint | +5.7 / +6.6 / +3.3 ps at SS / TT / FF (func); +6.8 / +6.9 / +3.3 ps (shift) | +9.5 / +9.0 / +3.8 ps (func); +8.4 / +8.4 / +3.8 ps (shift) | met |
+| Setup reserve for the kit update | at least 20 ps at SS | +25.0 ps | used: +25.0 ps left after 180 setup swaps | met |
+| Registers on port paths | within 50 ps of the mean clock arrival | 39.8 ps at SS, 32.4 ps at TT, 28.3 ps at FF | 35.6 ps at SS | met |
 | Clock pin slew | at most 60 ps at TT | 31.8 ps | 32.8 ps | met |
-| SLVT share | at most 25% of cells | 486 of 152,546 cells (0.32%) | 668 of 152,714 cells (0.44%) | met |
+| SLVT share | at most 25% of cells | 493 of 152,544 cells (0.32%) | 679 of 152,712 cells (0.44%) | met |
 | Electrical (slew, capacitance) | Liberty and SDC limits | 0 pins over; worst slew 301 ps against 320 | 0 pins over; worst slew 307 ps against 320 | met |
 | Routing | no overflow, no router marker | 0 opens, 0 violations, 0 shorts | 0 opens, 0 violations, 0 shorts | met |
 | Scan shift through 16 chains | every chain shifts | 16 chains of 1,264 to 1,265 flops, all 20,234 scan flops | 16 chains, all 20,234 scan flops | met |
 | Four-state reset | no control output unknown after reset | 10 of 10 known | 10 of 10 known | met |
 | Static IR drop | at most 2.5% per rail | 1.43% (VDD), 1.42% (VSS) | 1.43% (VDD), 1.42% (VSS) | met |
-| Power at SS under the workload | sign-off | 72.10 mW | 72.47 mW | met |
-| Idle power | at most 15% of cell power under the workload, at SS | 4.7% (2.885 mW idle over 60.916 mW busy, standard cells) | 4.7% (2.904 mW over 61.419 mW) | met |
+| Power at SS under the workload | sign-off | 72.12 mW | 72.49 mW | met |
+| Idle power | at most 15% of cell power under the workload, at SS | 4.8% (2.900 mW idle over 60.930 mW busy, standard cells) | 4.8% (2.918 mW over 61.437 mW) | met |
 | LVS, DRC, equivalence, crossings, grid, macros, placement, gate-level simulation, SDC | sign-off | PASS (gatesim 24 of 24) | PASS (gatesim 24 of 24) | met |
 | Final netlist against the RTL | sign-off `rtl` | PASS; 20,265 of 20,356 registers proved, the rest on random runs | PASS; 20,261 of 20,356 registers proved | met |
-| Banned cells (kit update) | none | 168 AOI221x1 (the ECO's input) | 0 of 152,723 instances | met in the ECO |
+| Banned cells (kit update) | none | 168 AOI221x1 (the ECO's input) | 0 of 152,721 instances | met in the ECO |
 | Ports, pins, pin order, outline kept by the ECO | sign-off `[frozen]` | | 0 changes to ports, pins, pin order and outline | met |
 
 ## Status
@@ -62,23 +60,27 @@ self-checking top-level bench (twelve runs, written from the specification indep
 the RTL) matches every output beat with the reference model. The Murphi models of the tile
 protocol pass, and eleven deliberately broken variants each fail (`make model`, outside CI).
 
-Current RTL (commit 0713725), runs route-7, eco-7 and kit-4 (`runs/register_file_reset.rst`):
+Current RTL (commit 0713725), runs route-7, eco-7, kit-4, eco-8 and kit-5
+(`runs/register_file_reset.rst`):
 
-- Both levels were built from synthesis with an empty build folder: `make route` on commit
-  0713725, then `make signoff SIGNOFF_FLAGS=--record`, which went on from the saved stages and,
-  after a stamp race between its two sign-off sub-makes was mended (commit 9e9ba12), signed off
-  both levels side by side on commit 9e9ba12. The flow, constraints and floorplan are those of
-  eco-5 and eco-6, with two additions: the routed ECO now puts hold buffers in front of
-  register and macro inputs that its Vt swaps cannot slow (13 at six chroma macro read
-  addresses, worst hold at FF +3.3 ps), and `make signoff` runs the two sign-offs side by side.
-- `affine_mc_eco` (kit-4) gives SIGNOFF PASS with 29 checks (the rest not applicable), and its
-  own checks pass, with no banned cell left. The frozen check finds no change to ports, pins,
-  pin order or outline, and counts 168 cells added, 339 resized, 168 moved and 1,753 nets
-  routed again.
-- `affine_mc` (eco-7) gives SIGNOFF FAIL: 27 checks pass and `clocks` fails on port skew at SS,
-  51.8 ps against 50, on the nine free-running registers of the top (`units_in_flight`, the
-  core reset synchronizer and `core_reset_stages[1]`), which the tree hung behind a chain of
-  LVT delay buffers. It stands in `signoff/pending`. Every own check of eco-7 passes.
+- Both levels were built from synthesis with an empty build folder, with `make route` on
+  commit 0713725 and then `make signoff SIGNOFF_FLAGS=--record`, which went on from the saved
+  stages. The flow, constraints and floorplan are those of eco-5 and eco-6, with three
+  additions. The routed ECO now puts hold buffers in front of register and macro inputs that
+  its Vt swaps cannot slow (13 at six chroma macro read addresses, worst hold at FF +3.3 ps).
+  The Vt ECO at SS swaps the clock cells of late port registers to SLVT. `make signoff` runs
+  the two sign-offs side by side.
+- eco-7 and kit-4 (commit 9e9ba12, before the port-register swaps): `affine_mc_eco` gave
+  SIGNOFF PASS, and `affine_mc` gave SIGNOFF FAIL on port skew at SS, 51.8 ps against 50. The
+  tree had put the nine free-running registers of the top (`units_in_flight`, the core reset
+  synchronizer and `core_reset_stages[1]`) behind a chain of LVT delay buffers.
+- eco-8 and kit-5 (flow of commit faa122f, from route-7's saved stages in a second checkout):
+  seven of those buffers took SLVT, and the latest port register lies 39.8 ps after the mean.
+  `affine_mc` gives SIGNOFF PASS with 28 checks and `affine_mc_eco` SIGNOFF PASS with 29 (the
+  rest not applicable), and every own check of both levels passes, with no banned cell left.
+  The frozen check finds no change to ports, pins, pin order or outline, and counts 168 cells
+  added, 343 resized, 168 moved and 1,783 nets routed again. `signoff/pending` lists only
+  `ci_time`.
 - The bench's csr_resets run offers 24 AXI4-Lite transfers around a core reset; it fails on
   the RTL of commit 33862a2 (three transfers taken on edge 3 with the register file in reset) and
   passes on the current one. `signoff run --only lock,design,bench,coverage,mutants` passes
@@ -128,13 +130,13 @@ release-4, release-5, views-1 and clean-3 in `runs/README.rst`, records in
 
 Open and weak points:
 
-- eco-7 misses port skew at SS by 1.8 ps (above). The hand-off views of eco-7 and kit-4 were
-  not written, and the release bars were not run on them.
+- The hand-off views of eco-8 and kit-5 were not written, and the release bars were not run on
+  them.
 
-- Hold at FF is thin in eco-7 and kit-4: +3.3 and +3.8 ps in both modes. The closure edits aim
+- Hold at FF is thin in eco-8 and kit-5: +3.3 and +3.8 ps in both modes. The closure edits aim
   at 5 ps on input ports and at 3 ps, the Vt ECO's margin, at register and macro inputs.
 - The `rtl` check of sign-off failed once on release 1.0's ECO database (release-2, section
-  Release 1.0) and passed in every other run on that database and on eco-5, kit-3, eco-7 and kit-4 (clean-3 among them); the cause of that
+  Release 1.0) and passed in every other run on that database and on eco-5, kit-3, eco-7, kit-4, eco-8 and kit-5 (clean-3 among them); the cause of that
   one failure is not known.
 - The stages before routing still read the constraints before any parasitics; the routed
   sessions choose the port reference again.
