@@ -503,7 +503,7 @@ must take that fall as asynchronous. The fabric's port is reset with it. The idl
 the units' own handshakes rather than the gated ports, because the two can differ in the edges
 before the registers are reset.
 
-The AXI4-Lite front end accepts no transfer while the core domain is in reset. A transfer offered
+The AXI4-Lite front end accepts no transfer while the register file is in reset. A transfer offered
 then waits and is taken normally once the synchronized core reset has been released. A ready
 raised on one ``clk_csr`` edge can only fall on the next, two ``clk`` edges later, so the front
 end also reads the first plain flop on ``clk``, which falls after edge 1, and raises no ready
